@@ -1,0 +1,201 @@
+// ============================================================================
+// acq_live_out.sv  Output stage, lock detector and seed loading
+// ============================================================================
+
+module acq_live_out
+  import acq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+
+  input  logic        in_valid,
+  input  logic [11:0] in_i,
+  input  logic [11:0] in_q,
+  input  logic        in_ontime,
+
+  output logic        out_valid,
+  output logic [11:0] out_i,
+  output logic [11:0] out_q,
+  output logic        out_strobe,
+
+  input  logic [15:0] lock_threshold,
+  input  logic [7:0]  lock_window,
+  output logic        live_lock,
+  output logic [15:0] lock_metric,
+
+  input  logic        step_write,
+  input  logic [31:0] step_wdata,
+  input  logic        set_write,
+  input  logic [5:0]  set_wdata,
+  input  logic        seed_load,
+  input  logic [31:0] seed_step,
+  input  logic [5:0]  seed_set,
+  output logic [31:0] live_step,
+  output logic [5:0]  live_set,
+  output logic        seed_pending,
+  output logic        integrator_clear
+);
+
+  localparam int WINDOW_MAX = 12;
+
+  // --------------------------------------------------------------------------
+  // East register and output register
+  // --------------------------------------------------------------------------
+
+  logic        east_valid;
+  logic        east_strobe;
+  logic [11:0] east_i;
+  logic [11:0] east_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_valid  <= 1'b0;
+      east_strobe <= 1'b0;
+      out_valid   <= 1'b0;
+      out_strobe  <= 1'b0;
+    end else if (restart) begin
+      east_valid  <= 1'b0;
+      east_strobe <= 1'b0;
+      out_valid   <= 1'b0;
+      out_strobe  <= 1'b0;
+    end else begin
+      east_valid  <= in_valid;
+      east_strobe <= in_valid & in_ontime;
+      out_valid   <= east_valid;
+      out_strobe  <= east_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    east_i <= in_i;
+    east_q <= in_q;
+    out_i  <= east_i;
+    out_q  <= east_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lock detector
+  // --------------------------------------------------------------------------
+
+  logic        [12:0] mid_level;
+  logic        [12:0] level;
+  logic signed [13:0] symbol_metric;
+  logic               symbol_valid;
+  logic        [3:0]  window;
+  logic signed [26:0] metric_sum;
+  logic signed [26:0] metric_sum_next;
+  logic        [12:0] symbol_count;
+  logic               block_done;
+  logic signed [26:0] block_sum;
+  logic signed [26:0] block_mean;
+
+  function automatic logic [11:0] magnitude(input logic [11:0] value);
+    return value[11] ? 12'(-value) : value;
+  endfunction
+
+  assign level           = 13'(magnitude(in_i)) + 13'(magnitude(in_q));
+  assign window          = (lock_window > 8'(WINDOW_MAX)) ? 4'(WINDOW_MAX) : lock_window[3:0];
+  assign metric_sum_next = metric_sum + 27'(symbol_metric);
+  assign block_mean      = block_sum >>> window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_level     <= '0;
+      symbol_metric <= '0;
+      symbol_valid  <= 1'b0;
+      metric_sum    <= '0;
+      symbol_count  <= '0;
+      block_done    <= 1'b0;
+      block_sum     <= '0;
+      lock_metric   <= '0;
+      live_lock     <= 1'b0;
+    end else if (restart) begin
+      mid_level    <= '0;
+      symbol_valid <= 1'b0;
+      metric_sum   <= '0;
+      symbol_count <= '0;
+      block_done   <= 1'b0;
+      live_lock    <= 1'b0;
+    end else begin
+      if (in_valid && !in_ontime) begin
+        mid_level <= level;
+      end
+      symbol_valid  <= in_valid & in_ontime;
+      symbol_metric <= $signed({1'b0, level}) - $signed({1'b0, mid_level});
+
+      block_done <= 1'b0;
+      if (symbol_valid) begin
+        if (symbol_count == (13'd1 << window) - 13'd1) begin
+          block_sum    <= metric_sum_next;
+          block_done   <= 1'b1;
+          metric_sum   <= '0;
+          symbol_count <= '0;
+        end else begin
+          metric_sum   <= metric_sum_next;
+          symbol_count <= symbol_count + 13'd1;
+        end
+      end
+
+      if (block_done) begin
+        if (block_mean > 27'sd32767) begin
+          lock_metric <= 16'h7fff;
+        end else if (block_mean < -27'sd32768) begin
+          lock_metric <= 16'h8000;
+        end else begin
+          lock_metric <= block_mean[15:0];
+        end
+        live_lock <= (block_mean >= 27'($signed(lock_threshold)));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rate word, coefficient set and seed
+  // --------------------------------------------------------------------------
+
+  logic [31:0] pending_step;
+  logic [5:0]  pending_set;
+  logic        seed_apply;
+  logic [31:0] written_step;
+  logic [31:0] seeded_step;
+
+  assign written_step = (step_wdata < STEP_ONE) ? STEP_ONE : step_wdata;
+  assign seeded_step  = (seed_step < STEP_ONE) ? STEP_ONE : seed_step;
+
+  // While the live path is stopped no strobe comes, so the seed loads at once.
+  assign seed_apply = seed_pending & (restart | (out_valid & out_strobe));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_step        <= STEP_ONE;
+      live_set         <= '0;
+      seed_pending     <= 1'b0;
+      pending_step     <= STEP_ONE;
+      pending_set      <= '0;
+      integrator_clear <= 1'b0;
+    end else begin
+      integrator_clear <= seed_apply;
+      if (seed_load) begin
+        seed_pending <= 1'b1;
+        pending_step <= seeded_step;
+        pending_set  <= seed_set;
+      end else if (seed_apply) begin
+        seed_pending <= 1'b0;
+      end
+
+      if (seed_apply) begin
+        live_step <= pending_step;
+        live_set  <= pending_set;
+      end else begin
+        if (step_write) begin
+          live_step <= written_step;
+        end
+        if (set_write) begin
+          live_set <= set_wdata;
+        end
+      end
+    end
+  end
+
+endmodule
