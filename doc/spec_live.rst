@@ -282,12 +282,25 @@ taken in cycle B + 5 at the earliest.
 A lane runs the live path's interpolator, timing NCO, Gardner detector and
 PI filter with the arithmetic above, without derotator, FLL or lock detector.
 The interpolator's output drives the Gardner detector directly. The lane is
-restarted before each replay with its hypothesis's rate word and set and with
-the kp and ki of ``SWEEP_SET``, and its loop is always closed. The replay
-presents sample n (n = 0 to 2047) to the lane's interpolator and NCO in
-cycle R + 4n. The refill that sample 0 starts reads the set from the lane's
-own SRAM. The correction of an on-time interpolant closed by sample n is
-added in cycle R + 4n + 8, in the update of sample n + 2.
+restarted before each replay with its hypothesis's rate word and set, and its
+loop is always closed. The replay presents sample n (n = 0 to 2047) to the
+lane's interpolator and NCO in cycle R + 4n. The refill that sample 0 starts
+reads the set from the lane's own SRAM. The correction of an on-time
+interpolant closed by sample n is added in cycle R + 4n + 8, in the update of
+sample n + 2.
+
+Hypothesis h has the rate word step0 + h x step_inc modulo 2\ :sup:`32` and
+the set min(63, set0 + (h >> set_shift)).
+
+The lane's PI filter takes the shifts kp - k and ki - k, each floored at 0,
+where kp and ki are those of ``SWEEP_SET`` and k is the position of the
+leading one of the rate word's integer part (bits 31:24), 0 when that part is
+0 or 1. A symbol spans 2 x step input samples, so without this the loop's
+correction per symbol, as a fraction of a symbol, would fall in proportion to
+the rate word. The lane takes kp - k and ki - k when it is restarted.
+
+5.12.1 Record
+^^^^^^^^^^^^^
 
 The record of hypothesis h sums over the on-time interpolants whose closing
 sample index is at least 1,024:
@@ -297,14 +310,94 @@ sample index is at least 1,024:
    E = sum of (e >> 4)\ :sup:`2`
 
 where the mid sample is the one before each on-time interpolant and e is that
-symbol's Gardner error. M is signed and E unsigned, and each addition
-saturates at 32 bits. REC LO holds M and REC HI holds E. The score is
-M - (E >> 8) as a 33-bit signed number. The best pick is the highest score
-among records 0 to count - 1, the lower index on a tie, and the seed's score
-is that score saturated to 32 bits.
+symbol's Gardner error. M is the closed loop's lock metric and E the energy of
+its S-curve output. Each addition saturates at 32 bits. The record is laid out
+as follows.
 
-Hypothesis h has the rate word step0 + h x step_inc modulo 2\ :sup:`32` and
-the set min(63, set0 + (h >> set_shift)).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - SRAM, address h
+     - Bits
+     - Field
+   * - REC LO
+     - 31:0
+     - M, signed
+   * - REC HI
+     - 31:0
+     - E, unsigned
+
+5.12.2 Score and Best Pick
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+M grows with the number of symbols in the window and E with their timing
+error, so M / sqrt(E) rises with lock quality and with the number of symbols
+alike. It is the score, taken as a logarithm so that the best pick needs no
+multiplier. For x >= 1, with k the position of the leading one of x,
+
+   L(x) = 256 k + ((256 x) >> k) - 256
+
+which is log2(x) in steps of 1/256 with a linear fraction between powers of
+two, and L(0) = 0. The score of a record is
+
+   S = 2 L(M) - L(E) if M > 0, and S = -32,768 otherwise
+
+a 16-bit signed number, about 256 log2(M\ :sup:`2` / E). The best pick is
+the highest score among records 0 to count - 1, the lower index on a tie, and
+the seed's score is S of the best record, sign-extended to 32 bits. The
+pick's pipeline is listed below, counted from the cycle in which the
+sequencer issues the read of record h. It reads one record a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 1 to 3
+     - Record SRAM access, both words in the wrappers' read registers
+   * - 4
+     - L(M), L(E) and the sign of M registered
+   * - 5
+     - S registered
+   * - 6
+     - Best score, index and rate word updated
+
+5.12.3 Measured Picks
+^^^^^^^^^^^^^^^^^^^^^
+
+The model was run on synthetic snapshots of QPSK with raised-cosine pulses
+(roll-off 0.2 and 0.35) at rate words 1.25, 2.37, 3.1, 5.5 and 9.0, with a
+carrier of 0.001 cycle per input sample, which the lanes do not remove, and
+white noise over the whole sampled band. The sweep had 256 hypotheses from
+rate word 1.0 in steps of 0.034 (up to 9.67), set 0 and kp = 2, ki = 8. A
+pick counts as right when it is the hypothesis nearest the true rate or one
+of its neighbours. The results of two snapshots per rate and roll-off are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SNR per input sample
+     - Snapshots
+     - Right picks
+   * - 20 dB
+     - 20
+     - 20
+   * - 15 dB
+     - 20
+     - 19
+   * - 10 dB
+     - 20
+     - 13
+
+Six of the eight misses are at roll-off 0.2, where the Gardner detector's
+gain is low. There the true rate's loop does not lock within the first half
+of the snapshot, and a hypothesis far from it scores higher. The other two
+are at rate word 9.0 and 10 dB, where the window holds only about 57 symbols,
+and picked 8.922, two steps from the nearest hypothesis.
 
 5.13 Reference Model and Vectors
 --------------------------------
@@ -355,11 +448,14 @@ reference cycle plus its cycle field. The files are listed below.
      - Gaps of 2 to 7 cycles, with the samples closer than four cycles
        dropped
    * - ``sweep_snapshot.hex``, ``sweep_cfg.hex``
-     - 2,048 snapshot samples and the sweep settings
+     - 2,048 snapshot samples of QPSK at rate word 2.37 (roll-off 0.35,
+       carrier 0.001 cycle per sample, about 15 dB SNR per sample) and the
+       sweep settings (rate words 1.0 to 9.67 in steps of 0.034, kp 2, ki 8)
    * - ``sweep_records.hex``
      - Records of hypotheses 0 to 255
    * - ``sweep_best.hex``
-     - Best index, set, rate word and score for counts 1, 2, 3, 255 and 256
+     - Best index, set, rate word and score for counts 1, 2, 3, 255 and 256.
+       For 255 and 256 the pick is hypothesis 40 (rate word 2.36).
 
 A sample line is {cycle[31:0], i[11:0], q[11:0]}, an output line
 {cycle[31:0], strobe[3:0], i[11:0], q[11:0]}, a snapshot line

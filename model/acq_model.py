@@ -359,14 +359,23 @@ def _sat_array(values, bits):
     return np.clip(values, -top - 1, top)
 
 
+def rate_octave(step):
+    """Position of the leading one of the rate word's integer part (0 below 2.0)."""
+    return max(max(step, STEP_MIN) >> 24, 1).bit_length() - 1
+
+
 def lane_replay(snapshot_i, snapshot_q, bank, steps, sets, kp_shift, ki_shift):
     """Replay the snapshot to one lane per hypothesis, all at once.
 
-    steps and sets are arrays with one entry per hypothesis. Returns the lock
-    metric M and S-curve energy E of each hypothesis as int64 arrays.
+    steps and sets are arrays with one entry per hypothesis. Each lane's loop
+    shifts are reduced by the octave of its rate word, floored at 0. Returns
+    the lock metric M and S-curve energy E of each hypothesis as int64 arrays.
     """
     count = len(steps)
     steps = np.maximum(np.asarray(steps, dtype=np.int64), STEP_MIN)
+    octaves = np.array([rate_octave(int(step)) for step in steps], dtype=np.int64)
+    kp_shift = np.maximum(kp_shift - octaves, 0)
+    ki_shift = np.maximum(ki_shift - octaves, 0)
     coef = np.array([unpack_set(bank[4 * s:4 * s + 4]) for s in sets], dtype=np.int64)
 
     phase = np.full(count, START_PHASE, dtype=np.int64)
@@ -446,8 +455,21 @@ def hypotheses(count, step0, step_inc, set0, set_shift):
     return steps, sets
 
 
+SCORE_FRACTION = 8
+SCORE_FLOOR = -(1 << 15)
+
+
+def log2_approx(value):
+    """Leading-one position with the next eight bits as fraction (value >= 1)."""
+    top = value.bit_length() - 1
+    return (top << SCORE_FRACTION) + ((value << SCORE_FRACTION) >> top) - (1 << SCORE_FRACTION)
+
+
 def score(metric, energy):
-    return int(metric) - (int(energy) >> 8)
+    """log2(M^2 / E) in 1/256 units, or the floor when M is not positive."""
+    if metric <= 0:
+        return SCORE_FLOOR
+    return 2 * log2_approx(int(metric)) - log2_approx(max(int(energy), 1))
 
 
 def best_pick(metric, energy, count):

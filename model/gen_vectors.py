@@ -28,7 +28,7 @@ def raised_cosine(u, rolloff):
 
 
 def qpsk(count, samples_per_symbol, carrier, amplitude, seed, rolloff=0.35,
-         phase=0.3, delay=0.3):
+         phase=0.3, delay=0.3, noise=0.02):
     """QPSK with raised-cosine pulses, at samples_per_symbol input samples."""
     rng = np.random.default_rng(seed)
     symbols = int(count / samples_per_symbol) + 20
@@ -41,9 +41,9 @@ def qpsk(count, samples_per_symbol, carrier, amplitude, seed, rolloff=0.35,
         near = np.abs(u) < 8
         signal[near] += data[index] * raised_cosine(u[near], rolloff)
     signal *= np.exp(1j * (2 * np.pi * carrier * time + phase))
-    noise = rng.normal(0, 0.02, (2, count))
-    values_i = np.clip(np.round((signal.real + noise[0]) * amplitude), -2048, 2047)
-    values_q = np.clip(np.round((signal.imag + noise[1]) * amplitude), -2048, 2047)
+    added = rng.normal(0, noise, (2, count))
+    values_i = np.clip(np.round((signal.real + added[0]) * amplitude), -2048, 2047)
+    values_q = np.clip(np.round((signal.imag + added[1]) * amplitude), -2048, 2047)
     return [int(v) for v in values_i], [int(v) for v in values_q]
 
 
@@ -210,14 +210,17 @@ def main():
     live_case("live_spacing", cycles, values_i, values_q, bank, config,
               "gaps of 2 to 7 cycles; samples closer than 4 cycles are dropped")
 
-    # sweep
-    snapshot_i, snapshot_q = qpsk(model.CAPTURE_SAMPLES, 5.3, 0.0, 800, seed=19)
+    # sweep over rate words 1.0 to 9.67 of a snapshot at rate word 2.37, with
+    # a carrier the lanes do not remove and about 15 dB SNR per sample
+    snapshot_i, snapshot_q = qpsk(model.CAPTURE_SAMPLES, 2 * 2.37, 0.001, 700, seed=19,
+                                  noise=0.17)
     write("sweep_snapshot.hex",
           ["%03x%03x" % (word12(q), word12(i)) for i, q in zip(snapshot_i, snapshot_q)],
-          "{q[11:0], i[11:0]} of the 2048 captured samples in order")
-    step0 = int(2.2 * model.ONE)
-    step_inc = int(0.0045 * model.ONE)
-    set0, set_shift, kp_shift, ki_shift = 0, 2, 2, 9
+          "{q[11:0], i[11:0]} of the 2048 captured samples in order; "
+          "rate word 2.37, carrier 0.001 cycle/sample, SNR about 15 dB")
+    step0 = model.ONE
+    step_inc = int(0.034 * model.ONE)
+    set0, set_shift, kp_shift, ki_shift = 0, 2, 2, 8
     result = model.sweep(snapshot_i, snapshot_q, bank, 256, step0, step_inc,
                          set0, set_shift, kp_shift, ki_shift)
     settings = [

@@ -105,6 +105,36 @@ module acq_lane
   end
 
   // --------------------------------------------------------------------------
+  // Loop gains of the hypothesis
+  // --------------------------------------------------------------------------
+
+  // Both shifts are reduced by the octave of the rate word, floored at 0, so
+  // that the loop's correction per symbol stays within a factor of two of
+  // the same fraction of a symbol at every rate.
+  logic [2:0] rate_octave;
+  logic [3:0] loop_kp_shift;
+  logic [3:0] loop_ki_shift;
+
+  always_comb begin
+    rate_octave = '0;
+    for (int bit_index = 1; bit_index < 8; bit_index++) begin
+      if (step[24+bit_index]) begin
+        rate_octave = 3'(bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_kp_shift <= '0;
+      loop_ki_shift <= '0;
+    end else if (start) begin
+      loop_kp_shift <= (kp_shift > 4'(rate_octave)) ? kp_shift - 4'(rate_octave) : 4'd0;
+      loop_ki_shift <= (ki_shift > 4'(rate_octave)) ? ki_shift - 4'(rate_octave) : 4'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Timing loop
   // --------------------------------------------------------------------------
 
@@ -177,8 +207,8 @@ module acq_lane
     .rst_n      (rst_n),
     .restart    (restart),
     .enable     (1'b1),
-    .kp_shift   (kp_shift),
-    .ki_shift   (ki_shift),
+    .kp_shift   (loop_kp_shift),
+    .ki_shift   (loop_ki_shift),
     .err_valid  (err_valid),
     .err        (err),
     .corr_valid (corr_valid),

@@ -152,19 +152,28 @@ module acq_sweep_seq
   // Best pick pipeline
   // --------------------------------------------------------------------------
 
-  logic [COUNT_WIDTH-1:0]      pick_issue;
-  logic                        pick_issuing;
-  logic                        pick_read;
-  logic                        pick_macro;
-  logic                        pick_data;
-  logic                        pick_scored;
-  logic signed [SCORE_WIDTH:0] pick_score;
-  logic [COUNT_WIDTH-1:0]      pick_index;
-  logic [RATE_WIDTH-1:0]       pick_step;
-  logic                        pick_last;
-  logic                        best_valid;
-  logic signed [SCORE_WIDTH:0] best_score;
-  logic                        best_better;
+  localparam int LOG_WIDTH  = 13;
+  localparam int PICK_WIDTH = 16;
+
+  localparam logic signed [PICK_WIDTH-1:0] PICK_FLOOR = {1'b1, {(PICK_WIDTH-1){1'b0}}};
+
+  logic [COUNT_WIDTH-1:0]       pick_issue;
+  logic                         pick_issuing;
+  logic                         pick_read;
+  logic                         pick_macro;
+  logic                         pick_data;
+  logic                         pick_logged;
+  logic                         pick_scored;
+  logic                         log_positive;
+  logic [LOG_WIDTH-1:0]         log_metric;
+  logic [LOG_WIDTH-1:0]         log_energy;
+  logic signed [PICK_WIDTH-1:0] pick_score;
+  logic [COUNT_WIDTH-1:0]       pick_index;
+  logic [RATE_WIDTH-1:0]        pick_step;
+  logic                         pick_last;
+  logic                         best_valid;
+  logic signed [PICK_WIDTH-1:0] best_score;
+  logic                         best_better;
 
   assign pick_issuing = (state == S_PICK) & (pick_issue < count_held);
   assign pick_last    = pick_scored & (pick_index == count_held - 1'b1);
@@ -387,20 +396,49 @@ module acq_sweep_seq
       pick_read   <= 1'b0;
       pick_macro  <= 1'b0;
       pick_data   <= 1'b0;
+      pick_logged <= 1'b0;
       pick_scored <= 1'b0;
     end else begin
       pick_read   <= pick_issuing;
       pick_macro  <= pick_read & (state == S_PICK);
       pick_data   <= pick_macro & (state == S_PICK);
-      pick_scored <= pick_data & (state == S_PICK);
+      pick_logged <= pick_data & (state == S_PICK);
+      pick_scored <= pick_logged & (state == S_PICK);
     end
   end
 
-  // Score is M - (E >> 8) on 33 bits, so neither term can overflow it.
+  // Leading-one position with the eight bits after it as fraction, a
+  // piecewise-linear log2. Zero gives the same value as one.
+  function automatic logic [LOG_WIDTH-1:0] log2_approx(input logic [REC_WIDTH-1:0] value);
+    logic [4:0]           top;
+    logic [REC_WIDTH-1:0] aligned;
+    top = '0;
+    for (int bit_index = 1; bit_index < REC_WIDTH; bit_index++) begin
+      if (value[bit_index]) begin
+        top = 5'(bit_index);
+      end
+    end
+    aligned = value << (5'd31 - top);
+    return {top, aligned[REC_WIDTH-2:REC_WIDTH-9]};
+  endfunction
+
+  // Logarithms of M and E
   always_ff @(posedge clk) begin
     if (pick_data) begin
-      pick_score <= $signed({rec_lo_rdata[REC_WIDTH-1], rec_lo_rdata})
-                  - $signed({9'd0, rec_hi_rdata[REC_WIDTH-1:8]});
+      log_positive <= ~rec_lo_rdata[REC_WIDTH-1] & (|rec_lo_rdata);
+      log_metric   <= log2_approx(rec_lo_rdata);
+      log_energy   <= log2_approx(rec_hi_rdata);
+    end
+  end
+
+  // Score log2(M * M / E) in 1/256 steps, the floor for M <= 0
+  always_ff @(posedge clk) begin
+    if (pick_logged) begin
+      if (log_positive) begin
+        pick_score <= $signed({2'b00, log_metric, 1'b0}) - $signed({3'b000, log_energy});
+      end else begin
+        pick_score <= PICK_FLOOR;
+      end
     end
   end
 
@@ -445,22 +483,10 @@ module acq_sweep_seq
   // Seed
   // --------------------------------------------------------------------------
 
-  logic signed [SCORE_WIDTH:0] score_max;
-  logic signed [SCORE_WIDTH:0] score_min;
-
-  assign score_max = {2'b00, {(SCORE_WIDTH-1){1'b1}}};
-  assign score_min = {2'b11, {(SCORE_WIDTH-1){1'b0}}};
-
   always_ff @(posedge clk) begin
     if (state == S_SEED) begin
-      seed_set <= hyp_set(set0_held, set_shift_held, COUNT_WIDTH'(seed_index));
-      if (best_score > score_max) begin
-        seed_score <= score_max[SCORE_WIDTH-1:0];
-      end else if (best_score < score_min) begin
-        seed_score <= score_min[SCORE_WIDTH-1:0];
-      end else begin
-        seed_score <= best_score[SCORE_WIDTH-1:0];
-      end
+      seed_set   <= hyp_set(set0_held, set_shift_held, COUNT_WIDTH'(seed_index));
+      seed_score <= {{(SCORE_WIDTH-PICK_WIDTH){best_score[PICK_WIDTH-1]}}, best_score};
     end
   end
 
