@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# place.tcl   Placement and scan stitching of acq_sweep
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+load_stage $level 2_floorplan $extra_libs $sdc_file
+source $flow_dir/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+scan_stitch_chains $scan_chains $async_inputs $build_dir/$level/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# This also builds the scan enable's buffer tree, which the kit's fanout
+# limit of 8 requires.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Every supply pin must be on the grid.
+foreach net $supply_nets {
+    check_power_grid -net $net
+}
+
+save_stage $level 3_place
+write_verilog [stage_file $level 3_place v]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+source $flow_dir/report.tcl
+report_stage $level 3_place

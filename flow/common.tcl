@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------------
+# common.tcl   Kit views, corners and stage files of both levels
+# ----------------------------------------------------------------------------
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set repo_dir  [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$repo_dir/build"}]
+set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set orfs_ihp  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+
+# Constraints source their parts by paths from the checkout's root.
+cd $repo_dir
+
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters  {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Corner        cells               SRAMs
+set corners {
+    slow        slow_1p08V_125C     slow_1p08V_125C
+    fast        fast_1p32V_m40C     fast_1p32V_m55C
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+set site              CoreSite
+set signal_layers     {Metal1 Metal5}
+set pin_layer_ver     Metal2
+set pin_layer_hor     Metal3
+set target_util       0.52
+set place_density     0.60
+set util_tolerance    0.03
+set macro_halo        10.0
+set macro_channel     40.0
+set pin_keepout       20.0
+set scan_flops {
+    sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+}
+set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Reading the kit
+# ----------------------------------------------------------------------------
+
+proc read_kit_lefs {extra_lefs} {
+    global tech_lef cell_lef kit_dir sram_masters
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+}
+
+# Each extra Liberty entry is {corner file}.
+proc read_kit_liberty {extra_libs} {
+    global corners kit_dir sram_masters
+    set names {}
+    foreach {corner cell_suffix sram_suffix} $corners {
+        lappend names $corner
+    }
+    define_corners {*}$names
+    foreach {corner cell_suffix sram_suffix} $corners {
+        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$sram_suffix.lib
+        }
+    }
+    foreach {corner lib} $extra_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Layer resistance and capacitance are the platform's, which were correlated
+# with the kit's extraction rules. The technology LEF's own are several times
+# lower.
+proc apply_flow_settings {} {
+    global orfs_ihp signal_layers dont_use_cells
+    source $orfs_ihp/setRC.tcl
+    set_routing_layers -signal [join $signal_layers -] -clock Metal3-Metal5
+    set_dont_use $dont_use_cells
+}
+
+# The platform's tracks miss the cell grid, so Metal1 to Metal5 are laid on
+# the site pitch (0.48 um) and the row's track pitch (0.42 um).
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1
+    make_tracks TopMetal2
+}
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+
+proc stage_file {level stage ext} {
+    global build_dir
+    return $build_dir/$level/$stage.$ext
+}
+
+# A partition comes in by its routed views, or by the abstract of its
+# floorplan while those do not exist yet.
+proc partition_abstract {partition} {
+    global build_dir
+    set routed $build_dir/$partition/views/$partition.lef
+    if {[file exists $routed]} {
+        return $routed
+    }
+    puts "Using the floorplan abstract of $partition"
+    return [stage_file $partition 2_floorplan lef]
+}
+
+proc load_stage {level stage extra_libs sdc_file} {
+    read_kit_liberty $extra_libs
+    read_db [stage_file $level $stage odb]
+    read_sdc $sdc_file
+    apply_flow_settings
+}
+
+proc save_stage {level stage} {
+    global build_dir
+    file mkdir $build_dir/$level
+    write_db [stage_file $level $stage odb]
+    write_def [stage_file $level $stage def]
+    puts "Saved [stage_file $level $stage odb]"
+}
+
+# ----------------------------------------------------------------------------
+# Geometry helpers
+# ----------------------------------------------------------------------------
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# A macro is named by a word of its instance path, and by the first number
+# after that word where several share the word (g_snap[2], u_lane1).
+proc find_one_macro {master_name word {index ""}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set name [$inst getName]
+        if {$index eq ""} {
+            set match [regexp $word $name]
+        } else {
+            set match [expr {[regexp "${word}\\D*?(\\d+)" $name -> number] && $number == $index}]
+        }
+        if {$match} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "Expected one $master_name named '$word' $index, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Pins of one group are spread evenly over a stretch of an edge, in the
+# netlist's bit order. Edge positions are in um along the edge.
+proc place_pin_group {ports edge from to layer} {
+    set die [[ord::get_db_block] getDieArea]
+    set count [llength $ports]
+    set pitch [expr {($to - $from) / max($count, 1)}]
+    set position [expr {$from + $pitch / 2.0}]
+    set track [expr {$edge in {north south} ? 0.48 : 0.42}]
+    set size  [expr {$edge in {north south} ? {0.26 1.0} : {1.0 0.26}}]
+    foreach port $ports {
+        set along [expr {round($position / $track) * $track}]
+        switch $edge {
+            north { set location [list $along [expr {[um [$die yMax]] - 0.5}]] }
+            south { set location [list $along [expr {[um [$die yMin]] + 0.5}]] }
+            west  { set location [list [expr {[um [$die xMin]] + 0.5}] $along] }
+            east  { set location [list [expr {[um [$die xMax]] - 0.5}] $along] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
+        set position [expr {$position + $pitch}]
+    }
+}
+
+proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name] && [$bterm getSigType] ni {POWER GROUND}} {
+            lappend names $name
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Cells and SRAMs over the core (x0 y0 x1 y1 in um), leaving out the area of
+# a hardened block, which holds its own level's cells.
+proc design_utilization {core} {
+    global sram_masters
+    set block [ord::get_db_block]
+    lassign $core x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set cell_area 0.0
+    set sram_area 0.0
+    set hard_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master getName] in $sram_masters} {
+            set sram_area [expr {$sram_area + $area}]
+        } elseif {[$master isBlock]} {
+            set hard_area [expr {$hard_area + $area}]
+        } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    return [dict create \
+        core_um2 $core_area cell_um2 $cell_area sram_um2 $sram_area block_um2 $hard_area \
+        utilization [expr {($cell_area + $sram_area) / ($core_area - $hard_area)}]]
+}
