@@ -1,0 +1,174 @@
+# ============================================================================
+# Makefile  Build of Hilsar-ACQ from RTL to hand-off views
+# ============================================================================
+
+# The commands of synthesis, layout, simulation and equivalence are in tools/.
+include tools/tools.mk
+
+SHELL  := /bin/bash
+LEVELS := acq_sweep hilsar_acq
+BUILD  := build
+
+# The layout scripts save their stages here too.
+export BUILD_DIR := $(abspath $(BUILD))
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage has a stamp with the hashes of its inputs, rewritten only when
+# they differ, and the stage's result depends on the stamp alone.
+define write_stamp
+@mkdir -p $(dir $@)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+RTL_FILES := rtl/files.f $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
+
+sdc_files = $(sort $(wildcard constraints/$(1)_*.sdc))
+
+SYNTH_SCRIPTS     := tools/synth.tcl
+FLOORPLAN_SCRIPTS  = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/outline.tcl flow/scan.tcl flow/$(1)/pdn.tcl
+PLACE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/scan.tcl flow/report.tcl
+CTS_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl
+ROUTE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl
+ECO_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+GDS_SCRIPTS        = flow/gds.py
+VIEWS_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/views.tcl
+
+# The top places the partition by its abstract and times it by its views.
+# Early layout of the top may take the partition's floorplan abstract, as in
+#   make hilsar_acq-place PARTITION_VIEWS=build/acq_sweep/2_floorplan.odb
+PARTITION_VIEWS ?= $(BUILD)/acq_sweep/views/acq_sweep.lef
+partition_views  = $(if $(filter hilsar_acq,$(1)),$(PARTITION_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(1) is the level. Each layout stage reads the one before it and saves
+# build/LEVEL/N_stage.odb and .def.
+define level_rules
+
+$(BUILD)/$(1)/stamps/synth: FORCE
+	$$(call write_stamp,$(RTL_FILES) $(call sdc_files,$(1)) $(SYNTH_SCRIPTS) $(TOOL_FILES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	$(SYNTHESIS) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(call partition_views,$(1)) FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$(LAYOUT) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
+
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
+	$(LAYOUT) flow/$(1)/place.tcl > $(BUILD)/$(1)/3_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_place.log; exit 1)
+
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$(LAYOUT) flow/$(1)/cts.tcl > $(BUILD)/$(1)/4_cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/4_cts.log; exit 1)
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
+	$(LAYOUT) flow/$(1)/route.tcl > $(BUILD)/$(1)/5_route.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_route.log; exit 1)
+
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/eco
+	$(LAYOUT) flow/$(1)/eco.tcl > $(BUILD)/$(1)/final.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
+
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/final.def $(GDS_SCRIPTS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
+	$$(PYTHON_EXE) flow/gds.py $(1) > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
+
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
+	$(LAYOUT) flow/views.tcl > $(BUILD)/$(1)/views.log 2>&1 || (tail -20 $(BUILD)/$(1)/views.log; exit 1)
+
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/3_place.odb
+$(1)-cts:       $(BUILD)/$(1)/4_cts.odb
+$(1)-route:     $(BUILD)/$(1)/5_route.odb
+$(1)-eco:       $(BUILD)/$(1)/final.odb
+$(1)-gds:       $(BUILD)/$(1)/final.gds
+$(1)-views:     $(BUILD)/$(1)/views/$(1).lef
+
+$(1)-signoff: $(1)-gds $(1)-views
+	signoff run signoff/$(1).toml
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds $(1)-views $(1)-signoff
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Stages of every level
+# ----------------------------------------------------------------------------
+
+STAGES := synth floorplan place cts route eco gds views
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
+
+# The partition is signed off before the top, whose views depend on it.
+signoff: acq_sweep-signoff
+	$(MAKE) hilsar_acq-signoff
+
+all: views gds
+
+.PHONY: all signoff $(STAGES)
+
+# ----------------------------------------------------------------------------
+# Checks of every landing
+# ----------------------------------------------------------------------------
+
+# Equivalence of the partition's placed netlist with its RTL
+$(BUILD)/acq_sweep/stamps/equivalence: $(BUILD)/acq_sweep/3_place.odb FORCE
+	$(call write_stamp,$(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/stamps/synth tools/equiv.sh tools/remove_port.py $(TOOL_FILES))
+
+$(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalence
+	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
+
+test-lock-design-bench:
+	signoff run signoff/acq_sweep.toml --only lock,design,bench
+	signoff run signoff/hilsar_acq.toml --only lock,design,bench
+
+test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
+
+test-early: acq_sweep-place hilsar_acq-synth
+	signoff run signoff/acq_sweep.toml --early $(BUILD)/acq_sweep/3_place.def
+	signoff run signoff/hilsar_acq.toml --early $(BUILD)/hilsar_acq/synth.v
+
+test-floorplan: acq_sweep-place
+	LEVEL=acq_sweep STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The landing checks, which CI runs
+test: test-lock-design-bench test-equivalence test-early test-floorplan
+
+.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan
