@@ -4,8 +4,8 @@
 
 # Cell area of each level from the first synthesis, every flop counted at
 # its scan flop's area (um2)
-set logic_area(hilsar_acq)   570400.0
-set logic_area(acq_sweep)    808400.0
+set logic_area(hilsar_acq)   402400.0
+set logic_area(acq_sweep)    525100.0
 
 # SRAMs of each level                  master                            count
 set level_srams(hilsar_acq)  {RM_IHPSG13_1P_256x64_c2_bm_bist   2}

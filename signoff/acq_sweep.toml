@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# acq_sweep.toml   Sign-off configuration of the switched partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/acq_sweep.limits.toml"
+design  = "designs/acq_sweep.json"
+
+[files]
+synth = "build/acq_sweep/synth.v"
+def   = "build/acq_sweep/final.def"
+gds   = "build/acq_sweep/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_sweep_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/acq_sweep_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_sweep_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Switched reset, from the rail control's register
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "bist"]
+input_ns = [0.0, 1.5]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+# One register-to-register hop across the boundary, 60% outside
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
