@@ -1,0 +1,163 @@
+========================
+Hilsar-ACQ Design Review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed twice before its RTL was written, by working concrete
+cases through it. The first review (R1 to R10) covered the plan as a whole, and
+the second (S1 to S6) the bridge, the rail handshake, scan and BIST after the
+first round of fixes. Each finding below has a failing case that can be shown,
+and the fix is part of the specification and the interface. Bench runs are
+named by their plusargs (``test=rail``), and checks that run later in the flow
+say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In scan shift the clamp enable and the switched reset come from
+       flops on chains 0 to 2, so shifting forces ``test_scan_out[7:4]`` to
+       0, clears the partition's flops, and toggles each wrapper's BIST
+       enable with its memory enables.
+     - high
+     - With ``test_mode`` 1, isolation is held open, the switched reset
+       follows ``rst_n`` alone, and A_MEN and A_BIST_MEN are held at 0.
+     - Scan shift simulation of the final netlists through all eight
+       chains, and ``shift`` mode timing in sign-off (after scan stitching)
+   * - R2
+     - After ``rst_n`` the switched domain stayed isolated and in reset, so
+       a run from ``test_bist_start`` tested two macros and reported a
+       pass. With ``test_mode`` high, the gated read registers would also
+       have miscompared every read.
+     - high
+     - The rail state machine brings the domain up by itself. BIST runs with
+       ``test_mode`` 0, and ``test_bist_fail`` is high for any macro that
+       failed or was not tested.
+     - ``test=bist`` (pin start after reset with ten macros tested, and
+       VDD_SW off with eight not tested)
+   * - R3
+     - Refusals followed isolation alone. With isolation cleared and the
+       switched reset still set, a record read hung, a sweep start never
+       ran, and BIST took idle fail flags as passes.
+     - medium
+     - One state machine drives isolation, the switched reset and the
+       clock, with no state of reset without isolation. Refusals and BIST
+       skips follow the domain's ready state.
+     - ``test=rail`` (refusals in reset and in each transition)
+   * - R4
+     - ``apb_presetn`` after the core sampled a write executed it with reset
+       address and data, a slow acknowledge completed the next access at
+       once with stale data, and ``rst_n`` just after the acknowledge let a
+       read end OKAY with 0.
+     - medium
+     - Address and data registers ignore their own side's reset, each half
+       waits for the other's signal low, an asynchronously set
+       core-in-reset flag is checked before the acknowledge, and an access
+       sampled by the core completes there.
+     - ``test=apb_reset``, ``test=core_reset``
+   * - R5
+     - With three lanes and 256 hypotheses, the last replay wrote
+       hypotheses 256 and 257 to records 0 and 1, which could be picked.
+       With two lanes and an odd count, a record was written for a rate
+       never configured.
+     - medium
+     - A lane whose hypothesis is not below the count is idle and writes
+       nothing, and the best pick reads records 0 to count - 1 only.
+     - ``test=sweep`` (counts 1 and 3), and ``test=sweep_full`` (255 and
+       256), which runs outside CI
+   * - R6
+     - Partition fail flags returned about three cycles after the top's, so
+       a fail at SNAP 0 address 100 was reported at address 101, or after
+       COEF A's.
+     - medium
+     - All fail flags reach the controller at the same fixed latency, the
+       top's wrappers delaying theirs to match.
+     - Own BIST simulation with one fault planted in a top and one in a
+       partition wrapper, each reported with its own macro and address.
+       This check is not written yet, and goes with the final-netlist BIST
+       check
+   * - R7
+     - VSS had five feed points over each region, ten in all, and the IR run
+       modelled the rail that returns both domains' current as the best fed.
+     - medium
+     - VSS has five TopMetal2 feed points spread over both regions.
+     - Sign-off IR run of each level with five sources per rail (after the
+       power grid)
+   * - R8
+     - With both coefficient SRAMs on the west part of the north edge,
+       ``clk``, ``rst_n`` and part of the north pins stood over COEF B,
+       where only Metal5 passes.
+     - medium
+     - All north pins lie in the macro-free span east of COEF B.
+     - CI floorplan check of pin sides and pins over macros
+   * - R9
+     - Three lanes give eleven SRAMs, nine of them switched, while the SRAM
+       area, BIST length and outline were stated for ten.
+     - medium
+     - None to the rule, since two or three lanes are accepted. Macro count,
+       SRAM area, BIST and outline are derived once the count is set at the
+       first synthesis. No logic is added or removed to reach a size.
+     - First synthesis report of cells by unit, and the outline derivation
+       in the specification
+   * - R10
+     - Scan flops are 14.5 to 16.3 um2 larger. At about 5,000 flops that
+       adds 0.08 mm2, and placement starts near 55% instead of 52%.
+     - medium
+     - The outline counts each flop at its scan flop's area.
+     - CI utilization check of the placed design
+   * - S1
+     - After ``apb_presetn`` alone, an acknowledge still high from the old
+       access could complete a new access that the core never executes, so
+       a write reports OKAY and is lost.
+     - high
+     - The core holds a busy level from sampling a request to the end of its
+       acknowledge. Its synchronizer resets to busy, and the APB half
+       raises no request until it sees busy low.
+     - ``test=apb_reset`` (access in the first cycle after the reset)
+   * - S2
+     - Software clears the power-down request just after the chip sampled
+       ``rail_off_ok``. The machine powers up and opens isolation while the
+       chip cuts VDD_SW, so unknowns pass the clamps.
+     - high
+     - A 64-cycle hold after ``rail_off_ok`` falls and after ``rst_n`` keeps
+       the machine off. The chip lowers ``rail_pwr_good`` within 48 cycles
+       of sampling ``rail_off_ok`` and before cutting.
+     - ``test=rail`` (request cleared after ``rail_off_ok``, hold time)
+   * - S3
+     - Scan shift passes data through the rail state machine's flops, so
+       ``rail_off_ok`` toggles and the chip may cut VDD_SW during test.
+     - medium
+     - A gate forces ``rail_off_ok`` to 0 while ``test_mode`` is 1.
+     - Scan shift simulation, which checks that ``rail_off_ok`` stays low
+       (after scan stitching)
+   * - S4
+     - The core-in-reset flag was set asynchronously and entered APB logic
+       unsynchronized on assertion, and an access could see it in some flops
+       and not in others.
+     - medium
+     - Two more ``apb_pclk`` flops follow the flag, which keeps its
+       asynchronous set, and both edges are synchronized.
+     - Clock-domain crossing check in sign-off, and ``test=core_reset``
+   * - S5
+     - An asynchronous ``rst_n`` in the middle of a macro operation can
+       corrupt SRAM contents, so a model that keeps them mismatches.
+     - medium
+     - The specification states that ``rst_n`` leaves all SRAM contents
+       undefined. The model and the testbench reload coefficients after
+       ``rst_n``.
+     - ``test=core_reset`` (live output checked after the reload)
+   * - S6
+     - BIST reported the switched macros as passed when the domain went down
+       in the middle of a run.
+     - high
+     - The not-tested bits of all eight switched macros are set if the
+       domain leaves ready during the run.
+     - ``test=bist`` (domain leaving ready in mid-run)
