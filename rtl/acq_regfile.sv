@@ -266,6 +266,13 @@ module acq_regfile
 
   assign sweep_busy = (sweep_state != SWEEP_IDLE) | cfg_busy_q;
 
+  // The partition clears its replay count only when it starts the sweep,
+  // after the capture, so the last sweep's count is hidden until then.
+  logic [7:0] replays_this_sweep;
+
+  assign replays_this_sweep = (sweep_state == SWEEP_CAPTURE || sweep_state == SWEEP_START)
+                            ? 8'd0 : cfg_replay_q;
+
   // Bits above the addressed macro's width read as 0.
   logic [63:0] mem_mask;
 
@@ -379,7 +386,7 @@ module acq_regfile
       SEL_SWEEP_STEP_INC: read_value = cfg_step_inc;
       SEL_SWEEP_SET:      read_value = {8'd0, cfg_ki_shift, cfg_kp_shift, 5'd0, cfg_set_shift,
                                         2'd0, cfg_set0};
-      SEL_SWEEP_STATUS:   read_value = {16'd0, cfg_replay_q, 5'd0,
+      SEL_SWEEP_STATUS:   read_value = {16'd0, replays_this_sweep, 5'd0,
                                         sweep_state == SWEEP_CAPTURE, sweep_done, sweep_busy};
       SEL_SWEEP_CYCLES:   read_value = {8'd0, sweep_cycles};
       SEL_SEED_STEP:      read_value = seed_step;
