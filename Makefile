@@ -107,8 +107,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb FORCE
 	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
 
+# One session a corner, the slow one last, since it also writes the LEF
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
-	$(LAYOUT) flow/views.tcl > $(BUILD)/$(1)/views.log 2>&1 || (tail -20 $(BUILD)/$(1)/views.log; exit 1)
+	for corner in fast typ slow; do \
+	    LEVEL=$(1) VIEW_CORNER=$$$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
 
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -156,19 +160,32 @@ $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalenc
 	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
 
 test-lock-design-bench:
-	signoff run signoff/acq_sweep.toml --only lock,design,bench
-	signoff run signoff/hilsar_acq.toml --only lock,design,bench
+	signoff run signoff/acq_sweep.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/acq_sweep_bench
+	signoff run signoff/hilsar_acq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/hilsar_acq_bench
 
 test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
 
 test-early: acq_sweep-place hilsar_acq-synth
-	signoff run signoff/acq_sweep.toml --early $(BUILD)/acq_sweep/3_place.def
-	signoff run signoff/hilsar_acq.toml --early $(BUILD)/hilsar_acq/synth.v
+	signoff run signoff/acq_sweep.toml --early $(BUILD)/acq_sweep/3_place.def --out $(BUILD)/signoff/acq_sweep_early
+	signoff run signoff/hilsar_acq.toml --early $(BUILD)/hilsar_acq/synth.v --out $(BUILD)/signoff/hilsar_acq_early
 
 test-floorplan: acq_sweep-place
 	LEVEL=acq_sweep STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-# The landing checks, which CI runs
-test: test-lock-design-bench test-equivalence test-early test-floorplan
+# Four-state checks of the project's own: isolation with VDD_SW off, and no
+# control output unknown after reset
+test-iso:
+	SIMULATION="$(SIMULATION)" tests/iso/run.sh
 
-.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan
+test-xreset:
+	SIMULATION="$(SIMULATION)" tests/xreset/run.sh
+
+# Sweeps of 255 and 256 hypotheses, about a million cycles, outside the
+# sign-off bench's time budget
+test-sweep-full:
+	SIMULATION="$(SIMULATION)" tests/sweep_full/run.sh
+
+# The landing checks, which CI runs
+test: test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset
+
+.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full
