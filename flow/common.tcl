@@ -17,7 +17,11 @@ set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) :
 # Kit views
 # ----------------------------------------------------------------------------
 
-set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The technology LEF is the platform's copy of the kit's, which the sign-off
+# reads the layout with. The kit's own has other names for the top via
+# rules, so a DEF written with it can't be read there.
+set tech_lef      $orfs_ihp/lef/sg13g2_tech.lef
+set rcx_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_masters  {
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -246,4 +250,111 @@ proc design_utilization {core} {
     return [dict create \
         core_um2 $core_area cell_um2 $cell_area sram_um2 $sram_area block_um2 $hard_area \
         utilization [expr {($cell_area + $sram_area) / ($core_area - $hard_area)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------------
+
+# Lead of each SRAM's clock over its wrapper's registers, late at the slow
+# corner and early at the fast one
+proc report_sram_clock_lead {} {
+    global sram_masters
+    set register_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [$pin instance] ref_name] ni $sram_masters} {
+            lappend register_arrivals [get_full_name $pin] \
+                [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        set macro_name [string map {\\ ""} [$inst getName]]
+        set wrapper [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+        set late 0.0
+        set early 0.0
+        set count 0
+        foreach {name max_arrival min_arrival} $register_arrivals {
+            if {[string first "$wrapper." $name] == 0} {
+                set late  [expr {$late + $max_arrival}]
+                set early [expr {$early + $min_arrival}]
+                incr count
+            }
+        }
+        set clock_pin [get_pins $macro_name/A_CLK]
+        puts [format "SRAM lead: %-40s slow %.3f ns  fast %.3f ns  (%d registers)" $macro_name \
+            [expr {$late / $count - [get_property $clock_pin arrival_max_rise]}] \
+            [expr {$early / $count - [get_property $clock_pin arrival_min_rise]}] $count]
+    }
+}
+
+# Largest distance of a port register's clock from the mean arrival of all
+# registers, at each corner, as the sign-off's clock check measures it
+proc report_port_register_spread {clock} {
+    set port_registers {}
+    foreach port [get_ports * -filter "direction == input"] {
+        if {[get_full_name $port] eq $clock} {
+            continue
+        }
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $pin is_port] || [get_name [get_property $pin liberty_port]] ne "D"} {
+                continue
+            }
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach port [get_ports * -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {![get_property $pin is_port]} {
+                dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    set ::clock_tree_built 1
+    dict for {corner latencies} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $latencies]
+        set worst 0.0
+        set worst_pin ""
+        dict for {pin latency} $latencies {
+            if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+                continue
+            }
+            if {abs($latency - $mean) > abs($worst)} {
+                set worst [expr {$latency - $mean}]
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts [format "Port registers: %-5s mean %.3f ns, farthest %+.3f ns at %s (%d port registers)" \
+            $corner $mean $worst $worst_pin [dict size $port_registers]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# Setup and hold on extracted wires, added to the stage's summary. The
+# database must be saved first, because extraction drops the router's
+# patches.
+proc report_routed_slack {level stage} {
+    global rcx_rules build_dir
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [stage_file $level $stage spef]
+    read_spef [stage_file $level $stage spef]
+
+    set summary [open $build_dir/$level/$stage.summary a]
+    foreach {name value} [list \
+        routed_wns_ns      [format %.3f [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]] \
+        routed_tns_ns      [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        routed_hold_ns     [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        routed_hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]] {
+        puts $summary [format "%-18s %s" $name $value]
+        puts [format "Summary: %-18s %s" $name $value]
+    }
+    close $summary
+
+    report_checks -path_delay max -format full_clock_expanded > $build_dir/$level/$stage.routed_setup.rpt
+    report_checks -path_delay min -format full_clock_expanded > $build_dir/$level/$stage.routed_hold.rpt
 }

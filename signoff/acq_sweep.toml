@@ -40,6 +40,19 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The RTL declares the scan ports and ties scan_out low. The layout flow
+# swaps every flop for its scan twin and stitches chains 4 to 7, so the
+# netlists are compared with scan_en held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains 4 to 7 are added by the layout flow after synthesis"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

@@ -56,34 +56,52 @@ set rec_hi [find_one_macro $rec_master  rec_hi]
 
 # The north channel holds the sequencer, the port registers and the routes
 # from the pins down to the lanes. The lane channel takes the rest.
-set north_channel 100.0
+set north_channel 130.0
 set lane_channel  [expr {$core_ury - $core_lly - 3 * $macro_height - $north_channel}]
+
+# The macros block Metal1 to Metal4, so a row of them is a wall to upright
+# wires. Gaps of two macro channels between the macros of a row, kept free
+# of cells, let the north pins' nets reach the lane channel without going
+# round the row's west end. One channel's width overflowed at global route.
+set row_gap [snap [expr {2 * $macro_channel}] $site_width]
 
 # Pins are on each macro's south edge in R0, so MX faces them north.
 set south_y  $core_lly
 set middle_y [expr {$core_lly + [snap [expr {$macro_height + $lane_channel}] $row_height]}]
-set record_y [expr {$middle_y + $macro_height}]
+# The records stand one row clear of the middle row, because the macros'
+# upright Metal4 supply pins reach their edges and would short if abutted.
+set record_y [expr {$middle_y + [snap $macro_height $row_height] + $row_height}]
+set gaps {}
 
 # South row from the west edge, facing north across the lane channel
 set x $core_llx
 foreach {inst width} [list $lane0 $lane_width $snap0 $snap_width $snap1 $snap_width] {
+    if {$x > $core_llx} {
+        lappend gaps [list [expr {$x - $row_gap}] $south_y $x [expr {$south_y + $macro_height}]]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
-    set x [expr {$x + $width}]
+    set x [expr {$x + $width + $row_gap}]
 }
 
 # Middle row to the east edge, facing south across the lane channel
 set x $core_urx
 foreach {inst width} [list $snap3 $snap_width $snap2 $snap_width $lane1 $lane_width] {
+    if {$x < $core_urx} {
+        lappend gaps [list $x $middle_y [expr {$x + $row_gap}] [expr {$middle_y + $macro_height}]]
+    }
     set x [expr {$x - $width}]
     place_macro -macro_name [$inst getName] -location [list $x $middle_y] -orientation R0 -exact
+    set macro_west($inst) $x
+    set x [expr {$x - $row_gap}]
 }
 
-# Records back to back on the middle row, facing the north channel
-set x $core_urx
-foreach inst [list $rec_hi $rec_lo] {
-    set x [expr {$x - $rec_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $record_y] -orientation MX -exact
-}
+# Records back to back with the middle row, facing the north channel. REC HI
+# ends at the east edge, and REC LO ends over SNAP 2 where the middle row's
+# gap begins, so that the space between them opens into that gap.
+set x [expr {$core_urx - $rec_width}]
+place_macro -macro_name [$rec_hi getName] -location [list $x $record_y] -orientation MX -exact
+set x [expr {$macro_west($snap3) - $row_gap - $rec_width}]
+place_macro -macro_name [$rec_lo getName] -location [list $x $record_y] -orientation MX -exact
 
 # ----------------------------------------------------------------------------
 # Halos and rows
@@ -99,6 +117,9 @@ foreach inst [[ord::get_db_block] getInsts] {
             [expr {min($core_urx, [um [$box xMax]] + $macro_halo)}] \
             [expr {min($core_ury, [um [$box yMax]] + $macro_halo)}]]
     }
+}
+foreach gap $gaps {
+    create_blockage -region $gap
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

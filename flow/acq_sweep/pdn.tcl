@@ -22,10 +22,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # ----------------------------------------------------------------------------
 
 # The upright TopMetal1 straps are the partition's supply pins, which the
-# top joins from TopMetal2.
+# top joins from TopMetal2. TopMetal1 carries no signal here, so the straps
+# stand every 25 um. Rows cut short between macros reach only one or two of
+# them, and at a 50 um pitch those rows had most of the drop.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 50.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 25.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

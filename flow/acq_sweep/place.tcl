@@ -23,6 +23,10 @@ scan_stitch_chains $scan_chains $async_inputs $build_dir/$level/scan_chains.txt
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches needs a buffer of its own between it and the
+# port register, so that the top sees one drive and one load at each pin.
+buffer_ports
+
 # This also builds the scan enable's buffer tree, which the kit's fanout
 # limit of 8 requires.
 estimate_parasitics -placement
