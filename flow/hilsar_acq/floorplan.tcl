@@ -68,10 +68,13 @@ lassign [master_size $coef_master] coef_width macro_height
 set coef_a [find_one_macro $coef_master bank 0]
 set coef_b [find_one_macro $coef_master bank 1]
 
+# The banks stand one halo apart, because their edge shapes on Metal1 and
+# in the n-well break the spacing rules (M1.b, NW.b1) when they abut.
 set coef_y [expr {$core_ury - $macro_height}]
+set coef_b_x [snap [expr {$core_llx + $coef_width + $macro_halo}] $site_width]
 place_macro -macro_name [$coef_a getName] -location [list $core_llx $coef_y] -orientation R0 -exact
-place_macro -macro_name [$coef_b getName] -location [list [expr {$core_llx + $coef_width}] $coef_y] -orientation R0 -exact
-set coef_east [expr {$core_llx + 2 * $coef_width}]
+place_macro -macro_name [$coef_b getName] -location [list $coef_b_x $coef_y] -orientation R0 -exact
+set coef_east [expr {$coef_b_x + $coef_width}]
 
 # ----------------------------------------------------------------------------
 # Halos and rows

@@ -33,22 +33,40 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 
 # Flat straps carry VDD_AO over the band and VDD_SW over the partition,
-# each beside VSS. Offsets count from the core's south edge.
+# each beside VSS. Offsets count from the core's south edge to a strap's
+# centre line.
 set strap_width   10.0
 set strap_spacing 10.0
 set strap_pitch   60.0
 set strap_margin  20.0
 
+# The partition obstructs TopMetal1, so no upright strap of the band crosses
+# it, and its VSS pins are joined to the band's VSS by one seam strap laid
+# over its north edge. The seam lands on the partition's VSS pins below the
+# edge and on the band's TopMetal1 straps above it.
+set seam_overlap  6.0
+set sweep_top     [um [[$sweep getBBox] yMax]]
+set seam_low      [expr {[um [[[$sweep findITerm $ground_net] getBBox] yMax]] - $seam_overlap}]
+set seam_high     [expr {$sweep_top + $seam_overlap}]
+set seam_width    [expr {$seam_high - $seam_low}]
+set seam_offset   [expr {($seam_low + $seam_high) / 2 - $core_lly}]
+
+# Below the seam, VDD_SW is the upper strap of each pair, so that the seam
+# keeps a strap spacing from the last one.
+set pair_top      [expr {$strap_margin + $strap_spacing + 1.5 * $strap_width}]
+set sweep_straps  [expr {int(($seam_low - $core_lly - $strap_spacing - $pair_top) / $strap_pitch) + 1}]
 set band_offset   [expr {$band_lly - $core_lly + $strap_margin}]
 set band_straps   [expr {int(($core_ury - $band_lly - 2 * $strap_margin) / $strap_pitch) + 1}]
-set sweep_straps  [expr {int(($sweep_height - 2 * $strap_margin) / $strap_pitch) + 1}]
 
-add_pdn_stripe -grid core -layer TopMetal2 -nets [list $switched_net $ground_net] \
+add_pdn_stripe -grid core -layer TopMetal2 -nets [list $ground_net $switched_net] \
     -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_margin -number_of_straps $sweep_straps
+add_pdn_stripe -grid core -layer TopMetal2 -nets [list $ground_net] \
+    -width $seam_width -spacing $strap_spacing -pitch $strap_pitch -offset $seam_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -nets [list $power_net $ground_net] \
     -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $band_offset -number_of_straps $band_straps
+puts [format "Grid: VSS seam %.2f to %.2f um over the partition's north edge" $seam_low $seam_high]
 
 # ----------------------------------------------------------------------------
 # SRAM grid

@@ -20,6 +20,41 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch_chains $scan_chains $async_inputs $build_dir/$level/scan_chains.txt
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer of its own, the outputs after the
+# chains have been stitched to theirs. buffer_ports leaves out rst_n and the
+# inputs that case analysis holds (test_mode, test_scan_en), which get
+# theirs one by one, and the clocks, whose tree begins at the port.
+buffer_ports -inputs -outputs
+
+set block [ord::get_db_block]
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+            -buffer_name port_buffer_[incr port_buffers] -net_name port_buffered_$port_buffers
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

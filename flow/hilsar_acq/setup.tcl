@@ -4,6 +4,11 @@
 
 source [file join [file dirname [file normalize [info script]]] .. common.tcl]
 
+# The sign-off reads the layout with the flow platform's technology LEF, so
+# the grid's generated vias must name that LEF's via rules (viagen56 and
+# viagen67), not the kit's.
+set tech_lef    $orfs_ihp/lef/sg13g2_tech.lef
+
 set level       hilsar_acq
 set netlist     [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/$level/synth.v"}]
 set sdc_file    constraints/${level}_func.sdc
