@@ -495,6 +495,30 @@ proc reaches_port {net port} {
     return 0
 }
 
+# Whether a net is driven from a port, through buffers or inverters only
+proc driven_from_port {net port} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver_net "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [single_input $inst]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set driver_net [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $driver_net
+    }
+    return 0
+}
+
 set on_chain {}
 set chains_found 0
 set lengths {}
@@ -595,7 +619,7 @@ foreach inst $hard_blocks {
                 }
             }
         }
-        set in_ok [expr {$pin_in ne "NULL" && [[$block findBTerm $top_in] getNet] eq $pin_in}]
+        set in_ok [expr {$pin_in ne "NULL" && [driven_from_port $pin_in $top_in]}]
         if {!$in_ok || !$clamp_ok} {
             miss scan "chain [expr {$bit + 4}] does not pass [$inst getName] between $top_in and $top_out through a clamp"
         } else {
