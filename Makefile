@@ -185,6 +185,14 @@ test-xreset:
 test-sweep-full:
 	SIMULATION="$(SIMULATION)" tests/sweep_full/run.sh
 
+# Every level from a clean checkout to GDS, the whole sign-off of each, the
+# partition first, and the project's own checks
+hilsar_acq-signoff: acq_sweep-signoff
+
+signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
+
+.PHONY: signoff
+
 # The landing checks, which CI runs
 test: test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset
 

@@ -1,0 +1,124 @@
+==========
+Run Table
+==========
+
+Each run that decided something is listed below, oldest first, with a
+record of its own where the cause and fix need more than a line. Slack is
+at the slow corner in ``func`` unless a column says otherwise; placement
+and clock-tree figures rest on estimated wires, routed figures on extracted
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 9 8 8 10 7 10 16
+
+   * - Run
+     - Level, change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01a
+     - ``acq_sweep``, plan-size outline
+     - placement
+     - -0.314
+     - n/a
+     - n/a
+     - 0.0998 (GPL)
+     - n/a
+     - 54.5%
+     - 01_first_synthesis.rst
+   * - 01b
+     - ``acq_sweep``, outline from synthesis
+     - placement
+     - -0.143
+     - -1.823
+     - n/a
+     - n/a
+     - n/a
+     - 54.7%
+     - 01_first_synthesis.rst
+   * - 02a
+     - ``acq_sweep``, abutted middle row
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 13,794
+     - n/a
+     - 55.8%
+     - 02_partition_macro_wall.rst
+   * - 02b
+     - ``acq_sweep``, 80 um row gaps
+     - detailed route
+     - +0.403
+     - 0
+     - +0.052
+     - 2 edges
+     - 4
+     - 55.8%
+     - 02_partition_macro_wall.rst
+   * - 02c
+     - ``acq_sweep``, records one row clear
+     - detailed route
+     - +0.403
+     - 0
+     - +0.052
+     - 2 edges
+     - 0
+     - 55.8%
+     - 02_partition_macro_wall.rst
+   * - 03
+     - both, platform LEF and port buffers
+     - sign-off timing
+     - +0.345 / +0.618
+     - 0
+     - +0.065 / +0.091
+     - n/a
+     - 0
+     - 55.9% / 54.1%
+     - 03_signoff_views.rst
+   * - 04
+     - ``hilsar_acq``, VSS seam strap
+     - placement
+     - +0.371
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 53.1%
+     - 04_top_vss_island.rst
+   * - 05
+     - ``acq_sweep``, TopMetal1 pitch 25 um
+     - detailed route
+     - +0.262
+     - 0
+     - +0.072
+     - n/a
+     - 0
+     - n/a
+     - 05_partition_ir_estimate.rst
+   * - 06
+     - ``acq_sweep``, final build of the day
+     - sign-off checks but decks
+     - +0.420
+     - 0
+     - +0.075
+     - 2 edges
+     - 0
+     - 55.9%
+     - 06_partition_signoff.rst
+   * - 07
+     - ``hilsar_acq``, bank gap, tap names
+     - whole sign-off (earlier layout), then checks but decks
+     - +0.732
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - 54.6%
+     - 07_top_first_signoff.rst
