@@ -447,6 +447,9 @@ reference cycle plus its cycle field. The files are listed below.
    * - ``live_spacing_in.hex``, ``live_spacing_out.hex``
      - Gaps of 2 to 7 cycles, with the samples closer than four cycles
        dropped
+   * - ``live_fold_in.hex``, ``live_fold_out.hex``
+     - Loops open and FLL closed, rate word 2.0, set 0, with on-time pairs
+       placed at the frequency detector's fold boundaries
    * - ``sweep_snapshot.hex``, ``sweep_cfg.hex``
      - 2,048 snapshot samples of QPSK at rate word 2.37 (roll-off 0.35,
        carrier 0.001 cycle per sample, about 15 dB SNR per sample) and the

@@ -139,6 +139,132 @@ def live_case(name, cycles, values_i, values_q, bank, config, comment, inputs=Tr
 
 
 # ----------------------------------------------------------------------------
+# FLL detector at the quadrant fold
+# ----------------------------------------------------------------------------
+
+# Each event puts the detector's r and q of one on-time pair at the boundary
+# of the fold: the sign of r, the sign of q, the range of |q| - |r| and
+# whether bit 4 of |q| is set. The on-time sample before each event is small,
+# so that a step of one in the event's sample moves |q| - |r| by a few units.
+FOLD_EVENTS = [
+    (1, 1, 1, 16, True, 45),
+    (1, 1, 0, 0, False, 45),
+    (-1, -1, 1, 16, True, 225),
+    (1, -1, -16, -1, False, -45),
+    (-1, 1, 0, 0, False, 135),
+    (-1, 1, 1, 16, True, 135),
+    (1, -1, 0, 0, False, -45),
+    (-1, -1, -16, -1, False, 225),
+]
+
+FOLD_STEP = 2 * model.ONE
+FOLD_REFERENCES = (8, 16)
+FOLD_FILLER = 32
+
+
+def fold_pair(previous, current):
+    real = current[0] * previous[0] + current[1] * previous[1]
+    imag = current[1] * previous[0] - current[0] * previous[1]
+    return real, imag
+
+
+def fold_hit(event, previous, current):
+    sign_real, sign_imag, low, high, bit4, _ = event
+    real, imag = fold_pair(previous, current)
+    if real == 0 or imag == 0:
+        return False
+    if (real > 0) != (sign_real > 0) or (imag > 0) != (sign_imag > 0):
+        return False
+    if bit4 and not abs(imag) & 16:
+        return False
+    return low <= abs(imag) - abs(real) <= high
+
+
+def fold_rotation(cycles, values_i, values_q, bank, config, index, output):
+    """Carrier table index that derotates the interpolant of sample index."""
+    found = None
+    for probe in ((1000, 0), (0, 1000)):
+        values_i[index], values_q[index] = probe
+        result = model.live_run(cycles, values_i, values_q, bank, config)
+        seen = result["outputs"][output][1:3]
+        matches = {n for n in range(1024) if model.derotate(probe[0], probe[1], n << 14) == seen}
+        found = matches if found is None else found & matches
+    if len(found) != 1:
+        raise RuntimeError("carrier index of sample %d is not unique" % index)
+    return found.pop()
+
+
+def fold_sample(rotation, target, accept):
+    """Raw sample near the one that derotates to target, accepted by accept."""
+    sin_value, cos_value = model.sincos(rotation << 14)
+    guess_i = (target[0] * cos_value - target[1] * sin_value) / 16383
+    guess_q = (target[0] * sin_value + target[1] * cos_value) / 16383
+    best = None
+    for step_i in range(-10, 11):
+        for step_q in range(-10, 11):
+            raw = (int(round(guess_i)) + step_i, int(round(guess_q)) + step_q)
+            derotated = model.derotate(raw[0], raw[1], rotation << 14)
+            if accept(derotated):
+                distance = (derotated[0] - target[0]) ** 2 + (derotated[1] - target[1]) ** 2
+                if best is None or distance < best[0]:
+                    best = (distance, raw, derotated)
+    return best
+
+
+def fold_case(bank):
+    """Loops open, FLL closed, rate word 2.0 and set 0, so that every
+    interpolant is an input sample. On-time samples alternate between a small
+    reference and an event at the fold boundary of the detector."""
+    config = model.LiveConfig(step=FOLD_STEP, coef_set=0, loop_en=0, fll_en=1,
+                              kp_shift=2, ki_shift=9, fll_shift=0, fll_ki_shift=12,
+                              freq=0, lock_threshold=0, lock_window=3)
+    rng = np.random.default_rng(53)
+    symbols = 2 * len(FOLD_EVENTS) * len(FOLD_REFERENCES) + FOLD_FILLER
+    count = 4 * symbols + 4
+    cycles = [16 + 4 * index for index in range(count)]
+    values_i = [0] * count
+    values_q = [0] * count
+    for symbol in range(symbols):
+        values_i[3 + 4 * symbol] = int(rng.integers(-600, 600))
+        values_q[3 + 4 * symbol] = int(rng.integers(-600, 600))
+
+    # Interpolants lie on the odd samples, the on-time ones on samples 1 + 4j
+    events = [(event, reference) for reference in FOLD_REFERENCES for event in FOLD_EVENTS]
+    previous = (0, 0)
+    placed = []
+    for symbol in range(symbols):
+        index = 1 + 4 * symbol
+        rotation = fold_rotation(cycles, values_i, values_q, bank, config, index, 2 * symbol)
+        pair = symbol // 2
+        if pair >= len(events):
+            values_i[index] = int(rng.choice([-700, 700]))
+            values_q[index] = int(rng.choice([-700, 700]))
+            continue
+        event, reference = events[pair]
+        if symbol % 2 == 0:
+            best = fold_sample(rotation, (reference, 0),
+                               lambda value: abs(value[0]) + abs(value[1]) > 0)
+        else:
+            angle = np.radians(event[5]) + np.arctan2(previous[1], previous[0])
+            target = (1000 * np.cos(angle), 1000 * np.sin(angle))
+            best = fold_sample(rotation, target,
+                               lambda value, event=event, previous=previous:
+                               fold_hit(event, previous, value))
+            if best is None:
+                raise RuntimeError("no sample reaches fold event %d" % pair)
+            placed.append((symbol, event))
+        values_i[index], values_q[index] = best[1]
+        previous = best[2]
+
+    result = live_case("live_fold", cycles, values_i, values_q, bank, config,
+                       "loops open, FLL closed, rate word 2.0, set 0, detector at the fold")
+    ontime = [output[1:3] for output in result["outputs"] if output[3]]
+    for symbol, event in placed:
+        if not fold_hit(event, ontime[symbol - 1], ontime[symbol]):
+            raise RuntimeError("fold event at on-time sample %d moved" % symbol)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -209,6 +335,8 @@ def main():
                               freq=0xFF_8000, lock_threshold=0, lock_window=3)
     live_case("live_spacing", cycles, values_i, values_q, bank, config,
               "gaps of 2 to 7 cycles; samples closer than 4 cycles are dropped")
+
+    fold_case(bank)
 
     # sweep over rate words 1.0 to 9.67 of a snapshot at rate word 2.37, with
     # a carrier the lanes do not remove and about 15 dB SNR per sample

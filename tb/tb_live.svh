@@ -115,16 +115,19 @@
   longint live_origin;
 
   // Presents sample k in cycle origin + its vector cycle; returns after the
-  // last one. Inputs change on the falling edge, and at a falling edge the
-  // cycle count names the cycle in progress.
-  task automatic play_samples(input longint origin);
+  // last one, or after the first limit samples when limit is given. Inputs
+  // change on the falling edge, and at a falling edge the cycle count names
+  // the cycle in progress.
+  task automatic play_samples(input longint origin, input int limit = -1);
     int next;
+    int last;
     next = 0;
+    last = (limit < 0 || limit > sample_count) ? sample_count : limit;
     @(negedge clk);
     check_count++;
     if (cycle > origin + sample_cycle(0))
       fail($sformatf("stimulus origin %0d already passed at cycle %0d", origin, cycle));
-    while (next < sample_count) begin
+    while (next < last) begin
       if (cycle == origin + sample_cycle(next)) begin
         in_valid = 1'b1;
         in_i     = sample_words[next][23:12];
@@ -308,6 +311,10 @@
     if (block_count == 0)
       fail($sformatf("%s holds no lock block", lock_file));
     $display("rail_lock: %0d blocks, %0d cycles differ", block_count, mismatches);
+
+    // The samples have ended, so LIVE_MON holds the last block's metric
+    if (block_count > 0)
+      reg_expect(LIVE_MON, {16'h0, blocks[block_count - 1][19:4]}, 32'h0000_FFFF);
   endtask
 
   // Finds the one candidate that the outputs match; returns its index or -1

@@ -143,6 +143,17 @@
     recording = 1'b0;
     expect_equal("outputs with live_en 0", observed_count, 0);
     reg_expect(STATUS, 32'h0000_0200, 32'h0000_0200);
+
+    // FLL detector pairs at the boundaries of its quadrant fold
+    outputs = '{"live_fold"};
+    load_case("live_fold_in.hex", outputs);
+    pulse_core_reset();
+    wait_domain_ready();
+    load_live_bank('{0});
+    configure_live();
+    enable_live(1'b1);
+    run_case();
+    check_case("FLL fold boundaries", latency);
   endtask
 
   // --------------------------------------------------------------------------
@@ -182,6 +193,97 @@
     $display("%s: worst live latency %0d, loop latency %0d", what, latency, loop_latency);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Restart with the loops closed
+  // --------------------------------------------------------------------------
+
+  // Sample that closes an expected output: the one presented in the model's
+  // output cycle less the model's live latency
+  function automatic int closing_sample(input int candidate, input int index);
+    longint closing_cycle;
+    closing_cycle = longint'(expected_word(candidate, index)[59:28]) - MODEL_LIVE_LATENCY;
+    for (int sample = 0; sample < sample_count; sample++)
+      if (sample_cycle(sample) == closing_cycle)
+        return sample;
+    return -1;
+  endfunction
+
+  // The closed-loop case is cut just before the closing sample of a mid
+  // output in its second half, so that the restart meets a mid interpolant
+  // whose phase is already latched and a loop integrator in mid-track. The
+  // restart clears all of it although loop_en and fll_en stay set, so the
+  // full case afterwards repeats the outputs that it gives from reset.
+  task automatic restart_closed_case(input int loop_latency);
+    int     candidate;
+    int     cut_output;
+    int     cut_sample;
+    int     matched;
+    int     mismatches;
+    longint wanted_cycle;
+    logic [59:0] wanted;
+
+    candidate = -1;
+    for (int index = 0; index < candidate_count; index++)
+      if (candidate_latency[index] == loop_latency)
+        candidate = index;
+    check_count++;
+    if (candidate < 0) begin
+      fail($sformatf("no closed-loop vectors of loop latency %0d", loop_latency));
+      return;
+    end
+
+    cut_output = output_count[candidate] / 2;
+    while (cut_output < output_count[candidate] &&
+           (expected_word(candidate, cut_output)[24] ||
+            expected_word(candidate, cut_output - 1)[11:0] == 12'h0))
+      cut_output++;
+    cut_sample = closing_sample(candidate, cut_output);
+    check_count++;
+    if (cut_output >= output_count[candidate] || cut_sample < 0) begin
+      fail("no mid output to cut the closed-loop case at");
+      return;
+    end
+
+    // From a restart with the loops open, up to the cut
+    enable_live(1'b0);
+    configure_live();
+    enable_live(1'b1);
+    observed_count = 0;
+    live_origin    = cycle + 8;
+    recording      = 1'b1;
+    play_samples(live_origin, cut_sample);
+    repeat (40) @(negedge clk);
+    recording = 1'b0;
+
+    mismatches = 0;
+    expect_equal("outputs before the cut", observed_count, cut_output);
+    for (int index = 0; index < observed_count && index < cut_output; index++) begin
+      wanted       = expected_word(candidate, index);
+      wanted_cycle = live_origin + longint'(wanted[59:28]);
+      if (observed_cycle[index] != wanted_cycle ||
+          observed_word[index] != {wanted[24], wanted[23:0]})
+        mismatches++;
+    end
+    expect_equal("outputs before the cut differing from the model", mismatches, 0);
+
+    // Restart with loop_en and fll_en set
+    reg_write(CTRL, (case_config[CFG_CTRL] & ~32'h1) | 32'h2);
+    repeat (8) @(negedge clk);
+    reg_expect(LIVE_MON, 32'h0, 32'hFFFF_0000);
+    reg_expect(STATUS, 32'h0, 32'h0000_0001);
+    expect_equal("rail_lock after the restart", rail_lock, 0);
+
+    configure_live();
+    enable_live(1'b1);
+    run_case();
+    match_candidates("after a restart with the loops closed", matched);
+    check_lock("live_closed_l13_lock.hex");
+    check_count++;
+    if (matched >= 0 && candidate_latency[matched] != loop_latency)
+      fail($sformatf("loop latency %0d after the restart, %0d from reset",
+                     candidate_latency[matched], loop_latency));
+  endtask
+
   task automatic test_rail_off_live();
     int latency_on;
     int latency_off;
@@ -191,6 +293,7 @@
     watchdog_cycles = 120_000;
     power_on_reset();
     closed_loop_case(1'b0, "rail on", latency_on, loop_on);
+    restart_closed_case(loop_on);
 
     pulse_core_reset();
     wait_domain_ready();

@@ -51,6 +51,11 @@
 
   logic [11:0] wo_registers[] = '{STATUS_CLR, SWEEP_CMD, SEED_CMD, BIST_CMD, MEM_CMD};
 
+  // A word that differs in every byte from macro to macro
+  function automatic logic [63:0] macro_word(input int index);
+    return 64'h0F1E_2D3C_4B5A_6978 ^ {8{8'(index)}};
+  endfunction
+
   logic [11:0] unmapped_addresses[] = '{
     12'h028, 12'h02C, 12'h04C, 12'h068, 12'h06C, 12'h098, 12'h0FC, 12'h100, 12'h800, 12'hFFC
   };
@@ -142,6 +147,21 @@
     mem_write(MEM_ALL_LANES, 20, 64'h0102_0304_0506_0708);
     for (int lane = 0; lane < LANES; lane++)
       mem_expect(MEM_LANE0 + lane, 20, 64'h0102_0304_0506_0708);
+
+    // Every writable macro keeps its own word at a shared address
+    for (int index = MEM_COEF_B; index < MACROS; index++)
+      mem_write(index, 30, macro_word(index));
+    for (int index = MEM_COEF_B; index < MACROS; index++)
+      mem_expect(index, 30, macro_word(index));
+
+    // Writes leave MEM_RDATA with the last read's data
+    mem_write(MEM_COEF_B, 31, 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_expect(MEM_RDATA_LO, macro_word(MEM_REC_HI) & 32'hFFFF_FFFF);
+    reg_expect(MEM_RDATA_HI, 32'h0);
+    mem_expect(MEM_COEF_B, 30, macro_word(MEM_COEF_B));
+    mem_write(MEM_LANE0, 31, 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_expect(MEM_RDATA_LO, macro_word(MEM_COEF_B) & 32'hFFFF_FFFF);
+    reg_expect(MEM_RDATA_HI, macro_word(MEM_COEF_B) >> 32);
 
     // Refused memory commands
     mem_write(MEM_COEF_A, 21, 64'h0, 1'b1);

@@ -264,4 +264,43 @@
     reg_expect(SWEEP_STEP0, 32'h0);
     reg_expect(RAIL_CTRL, 32'h0);
     wait_domain_ready();
+
+    samples_at_reset_release();
+  endtask
+
+  // The core leaves reset on the second clk edge after rst_n rises. A sample
+  // taken at that edge still meets the reset and is ignored, so the sample
+  // two cycles later is the first that the spacing check sees and sets no
+  // overrun. Two samples two cycles apart afterwards do set it.
+  task automatic samples_at_reset_release();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    release_core_reset();
+
+    // Samples at the second and the fourth edge
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_i     = 12'h123;
+    in_q     = 12'h456;
+    @(negedge clk);
+    in_valid = 1'b0;
+    @(negedge clk);
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+
+    wait_core_accessible();
+    reg_expect(STATUS, 32'h0, 32'h0000_0200);
+
+    // The spacing check is active
+    @(negedge clk);
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    @(negedge clk);
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    reg_expect(STATUS, 32'h0000_0200, 32'h0000_0200);
   endtask
