@@ -185,15 +185,38 @@ test-xreset:
 test-sweep-full:
 	SIMULATION="$(SIMULATION)" tests/sweep_full/run.sh
 
+# Gate-level checks of the final netlists of both levels: a flush of every
+# scan chain, March C- with faults planted in a top and a partition macro,
+# and the isolation check
+test-scan-shift:
+	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/scan_shift/run.sh
+
+test-bist-netlist:
+	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/bist_netlist/run.sh
+
+test-iso-netlist:
+	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/iso_netlist/run.sh
+
+# Flat timing of both levels in every mode, on the netlists and parasitics
+# that the sign-off extracted from the final layouts
+test-flat:
+	@mkdir -p $(BUILD)/flat
+	$(LAYOUT) flow/flat_timing.tcl > $(BUILD)/flat/flat_timing.log 2>&1; status=$$?; \
+	    cat $(BUILD)/flat/summary.txt 2>/dev/null || tail -5 $(BUILD)/flat/flat_timing.log; exit $$status
+
+.PHONY: test-flat
+
 # Every level from a clean checkout to GDS, the whole sign-off of each, the
 # partition first, and the project's own checks
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
+	$(MAKE) test-flat
 
 .PHONY: signoff
 
 # The landing checks, which CI runs
 test: test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset
 
-.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full
+.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
+        test-scan-shift test-bist-netlist test-iso-netlist

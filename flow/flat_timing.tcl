@@ -1,0 +1,322 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl   Flat timing of hilsar_acq with acq_sweep inside
+# ----------------------------------------------------------------------------
+
+set script_path [file normalize [info script]]
+source [file join [file dirname $script_path] common.tcl]
+
+set top        hilsar_acq
+set partition  acq_sweep
+set instance   u_sweep
+set modes      {func func_swoff bist shift}
+set flat_dir   $build_dir/flat
+
+# Corner     extraction corner of the sign-off
+set spef_corners {
+    slow     slow_1p08V_125C
+    fast     fast_1p32V_m40C
+}
+
+# ----------------------------------------------------------------------------
+# Layouts and their parasitics
+# ----------------------------------------------------------------------------
+
+# The sign-off exports each layout and extracts it at every corner. Its
+# export writes the region groups in another order, so the GROUPS section is
+# left out when the export is matched to the level's final DEF.
+proc def_without_groups {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nGROUPS " $text]
+    set end   [string first "\nEND GROUPS" $text]
+    if {$start >= 0 && $end > $start} {
+        set text [string replace $text $start $end]
+    }
+    return $text
+}
+
+# A run fits a level when its export matches the level's final DEF and it
+# holds the netlist and the SPEF of every corner.
+proc run_fits {run level} {
+    global build_dir spef_corners
+    set final_def $build_dir/$level/final.def
+    set files [list $final_def $run/layout/final.def $run/layout/final.v]
+    foreach {corner extraction} $spef_corners {
+        lappend files $run/parasitics/$extraction.spef
+    }
+    foreach file $files {
+        if {![file exists $file]} {
+            return 0
+        }
+    }
+    if {abs([file size $run/layout/final.def] - [file size $final_def]) > 4096} {
+        return 0
+    }
+    return [expr {[def_without_groups $run/layout/final.def] eq [def_without_groups $final_def]}]
+}
+
+# The level's own run is tried first.
+proc find_signoff_run {level} {
+    global build_dir
+    set others [lsearch -all -inline -exact -not [lsort [glob -nocomplain -type d $build_dir/signoff/*]] $build_dir/signoff/$level]
+    foreach run [linsert $others 0 $build_dir/signoff/$level] {
+        if {[run_fits $run $level]} {
+            return $run
+        }
+    }
+    error "No sign-off run holds the netlist and parasitics of $build_dir/$level/final.def"
+}
+
+# ----------------------------------------------------------------------------
+# One mode
+# ----------------------------------------------------------------------------
+
+proc slack_text {value} {
+    if {abs($value) > 1e6} {
+        return none
+    }
+    return [format %.3f $value]
+}
+
+# Worst path through the partition's pins of one direction, as
+# {slack startpoint endpoint}, or none
+proc worst_crossing {corner side direction} {
+    global instance
+    set pins [get_pins $instance/* -filter "direction == $direction"]
+    set ends [find_timing_paths -through $pins -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return none
+    }
+    set worst [lindex $ends 0]
+    return [list [format %.3f [get_property $worst slack]] \
+        [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]]]
+}
+
+proc time_mode {mode} {
+    global top partition instance flat_dir spef_corners
+
+    # Netlists
+    read_kit_lefs {}
+    read_kit_liberty {}
+    read_verilog $::env(FLAT_RUN_$partition)/layout/final.v
+    read_verilog $::env(FLAT_RUN_$top)/layout/final.v
+    link_design -hier $top
+
+    # A check of the check. FLAT_PERIOD_SCALE below 1 shortens every clock
+    # of the SDC, and the run must then fail.
+    if {[info exists ::env(FLAT_PERIOD_SCALE)]} {
+        rename create_clock create_clock_as_written
+        proc create_clock {args} {
+            set at [expr {[lsearch -exact $args -period] + 1}]
+            lset args $at [expr {[lindex $args $at] * $::env(FLAT_PERIOD_SCALE)}]
+            uplevel 1 [list create_clock_as_written {*}$args]
+        }
+    }
+
+    # Constraints of the top, with the tree built
+    set ::clock_tree_built 1
+    read_sdc constraints/${top}_$mode.sdc
+    set_propagated_clock [all_clocks]
+
+    # Parasitics are read after the SDC, so that its port loads are timed.
+    foreach {corner extraction} $spef_corners {
+        read_spef -corner $corner $::env(FLAT_RUN_$top)/parasitics/$extraction.spef
+        read_spef -corner $corner -path $instance $::env(FLAT_RUN_$partition)/parasitics/$extraction.spef
+    }
+
+    # Unannotated drivers are allowed only on nets that reach no pin, such
+    # as unused address bits and tie cells abutting their loads.
+    set unannotated {}
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set object [expr {[llength $pin] ? $pin : [get_ports -quiet $name]}]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == input"]
+        if {[llength $loads]} {
+            lappend unannotated $name
+        }
+    }
+
+    # Reports
+    set section [open $flat_dir/$mode.txt.new w]
+    puts $section "mode $mode"
+    puts $section "run $top $::env(FLAT_RUN_$top)"
+    puts $section "run $partition $::env(FLAT_RUN_$partition)"
+    puts $section "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
+    foreach {corner extraction} $spef_corners {
+        puts $section "setup $corner [slack_text [worst_slack -max -scene $corner]]"
+        puts $section "hold $corner [slack_text [worst_slack -min -scene $corner]]"
+        foreach side {max min} check {setup hold} {
+            puts $section "into $check $corner [worst_crossing $corner $side input]"
+            puts $section "out_of $check $corner [worst_crossing $corner $side output]"
+            report_checks -path_delay $side -scenes $corner -group_path_count 5 -format full_clock_expanded \
+                > $flat_dir/${mode}_${corner}_$check.rpt
+            report_checks -path_delay $side -scenes $corner -group_path_count 5 -format full_clock_expanded \
+                -through [get_pins $instance/*] > $flat_dir/${mode}_${corner}_${check}_boundary.rpt
+        }
+    }
+    puts $section "end"
+    close $section
+    file rename -force $flat_dir/$mode.txt.new $flat_dir/$mode.txt
+}
+
+# ----------------------------------------------------------------------------
+# Every mode and the summary
+# ----------------------------------------------------------------------------
+
+file mkdir $flat_dir
+
+if {[info exists ::env(FLAT_MODE)]} {
+    time_mode $::env(FLAT_MODE)
+    exit 0
+}
+
+file delete -force $flat_dir/summary.txt
+
+foreach level [list $partition $top] {
+    if {![info exists ::env(FLAT_RUN_$level)]} {
+        set ::env(FLAT_RUN_$level) [find_signoff_run $level]
+    } elseif {![run_fits $::env(FLAT_RUN_$level) $level]} {
+        error "$::env(FLAT_RUN_$level) does not hold the netlist and parasitics of $build_dir/$level/final.def"
+    }
+    puts "Flat: $level from $::env(FLAT_RUN_$level)"
+}
+
+# Each mode needs its own session, because an SDC once read can't be taken
+# back.
+foreach mode $modes {
+    file delete -force $flat_dir/$mode.txt
+    set ::env(FLAT_MODE) $mode
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads 4 -exit $script_path \
+            > $flat_dir/$mode.log 2>@1} message]} {
+        puts "Flat: $mode session failed, see $flat_dir/$mode.log"
+    }
+    unset ::env(FLAT_MODE)
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set faults {}
+set figures {}
+set crossings {}
+foreach mode $modes {
+    set path $flat_dir/$mode.txt
+    if {![file exists $path]} {
+        lappend faults "$mode: no results"
+        continue
+    }
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    if {[lindex $lines end] ne "end"} {
+        lappend faults "$mode: results cut short"
+        continue
+    }
+    set found {}
+    foreach line $lines {
+        set key [lindex $line 0]
+        switch -- $key {
+            setup - hold {
+                dict set found $key/[lindex $line 1] [lindex $line 2]
+            }
+            into - out_of {
+                dict set found $key/[lindex $line 1]/[lindex $line 2] [lrange $line 3 end]
+            }
+            unannotated {
+                if {[lindex $line 1] != 0} {
+                    lappend faults "$mode: [lindex $line 1] drivers without parasitics ([lrange $line 2 end])"
+                }
+            }
+        }
+    }
+    foreach {corner extraction} $spef_corners {
+        set row [list $mode $corner]
+        foreach check {setup hold} {
+            if {![dict exists $found $check/$corner]} {
+                lappend faults "$mode $corner: no $check figure"
+                lappend row missing
+                continue
+            }
+            set slack [dict get $found $check/$corner]
+            lappend row $slack
+            if {![string is double -strict $slack]} {
+                lappend faults "$mode $corner: no $check path"
+            } elseif {$slack < 0} {
+                lappend faults "$mode $corner: $check slack $slack ns"
+            }
+            foreach direction {into out_of} {
+                set key $direction/$check/$corner
+                if {![dict exists $found $key]} {
+                    lappend faults "$mode $corner: no $check figure $direction $instance"
+                    continue
+                }
+                set path_found [dict get $found $key]
+                set slack [lindex $path_found 0]
+                # With the sweep rail off no path may cross, and in every
+                # other mode paths cross both ways.
+                if {$slack eq "none"} {
+                    if {$mode ne "func_swoff"} {
+                        lappend faults "$mode $corner: no $check path $direction $instance"
+                    }
+                    lappend crossings [list $mode $corner $check $direction none - -]
+                    continue
+                }
+                if {$mode eq "func_swoff"} {
+                    lappend faults "$mode $corner: a $check path crosses $direction $instance"
+                }
+                if {$slack < 0} {
+                    lappend faults "$mode $corner: $check slack $slack ns $direction $instance"
+                }
+                lappend crossings [list $mode $corner $check $direction {*}$path_found]
+            }
+        }
+        lappend figures $row
+    }
+}
+
+set summary [open $flat_dir/summary.txt w]
+puts $summary "Flat timing of $top with $partition as $instance (generated by flow/flat_timing.tcl)"
+puts $summary ""
+puts $summary "Layout and parasitics"
+foreach level [list $top $partition] {
+    puts $summary [format "  %-12s %s" $level $::env(FLAT_RUN_$level)]
+}
+if {[info exists ::env(FLAT_PERIOD_SCALE)]} {
+    puts $summary [format "  %-12s %s" "period scale" $::env(FLAT_PERIOD_SCALE)]
+}
+puts $summary ""
+puts $summary "Worst slack (ns)"
+puts $summary [format "  %-12s %-6s %9s %9s" mode corner setup hold]
+foreach row $figures {
+    puts $summary [format "  %-12s %-6s %9s %9s" {*}$row]
+}
+puts $summary ""
+puts $summary "Worst paths across the $instance boundary (ns)"
+puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s" mode corner check across slack "startpoint -> endpoint"]
+foreach row $crossings {
+    lassign $row mode corner check direction slack start end
+    puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s -> %s" $mode $corner $check [string map {_ " "} $direction] $slack $start $end]
+}
+puts $summary ""
+if {[llength $faults]} {
+    puts $summary "FAIL"
+    foreach fault $faults {
+        puts $summary "  $fault"
+    }
+} else {
+    puts $summary "PASS"
+}
+close $summary
+
+set channel [open $flat_dir/summary.txt]
+puts [read $channel]
+close $channel
+exit [expr {[llength $faults] ? 1 : 0}]
