@@ -140,10 +140,6 @@ STAGES := synth floorplan place cts route eco gds views
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 
-# The partition is signed off before the top, whose views depend on it.
-signoff: acq_sweep-signoff
-	$(MAKE) hilsar_acq-signoff
-
 all: views gds
 
 .PHONY: all signoff $(STAGES)
