@@ -25,6 +25,10 @@ LAYOUT = laypnr -no_init -no_splash -threads 4 -exit
 # Words: poppy's own sim words, such as -f LIST --top BENCH
 SIMULATION = poppy sim
 
+# Words: as above, for a netlist with the kit's cell models, timed by none
+# of their specify blocks
+SIMULATION_NETLIST = poppy sim --threads 4 -nospecify
+
 # ----------------------------------------------------------------------------
 # Equivalence: eqcheck
 # ----------------------------------------------------------------------------
