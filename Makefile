@@ -185,13 +185,13 @@ test-sweep-full:
 # scan chain, March C- with faults planted in a top and a partition macro,
 # and the isolation check
 test-scan-shift:
-	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/scan_shift/run.sh
+	SIMULATION="$(SIMULATION_NETLIST)" LAYOUT="$(LAYOUT)" tests/scan_shift/run.sh
 
 test-bist-netlist:
-	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/bist_netlist/run.sh
+	SIMULATION="$(SIMULATION_NETLIST)" LAYOUT="$(LAYOUT)" tests/bist_netlist/run.sh
 
 test-iso-netlist:
-	SIMULATION="$(SIMULATION)" LAYOUT="$(LAYOUT)" tests/iso_netlist/run.sh
+	SIMULATION="$(SIMULATION_NETLIST)" LAYOUT="$(LAYOUT)" tests/iso_netlist/run.sh
 
 # Flat timing of both levels in every mode, on the netlists and parasitics
 # that the sign-off extracted from the final layouts
@@ -207,7 +207,7 @@ test-flat:
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
-	$(MAKE) test-flat
+	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist
 
 .PHONY: signoff
 

@@ -30,8 +30,10 @@ say so.
      - high
      - With ``test_mode`` 1, isolation is held open, the switched reset
        follows ``rst_n`` alone, and A_MEN and A_BIST_MEN are held at 0.
-     - Scan shift simulation of the final netlists through all eight
-       chains, and ``shift`` mode timing in sign-off (after scan stitching)
+     - ``make test-scan-shift``: a pattern flushed through all eight
+       chains of the final netlists, with the rail and isolation flops
+       carrying random data and A_MEN and A_BIST_MEN held 0, and ``shift``
+       mode timing in sign-off
    * - R2
      - After ``rst_n`` the switched domain stayed isolated and in reset, so
        a run from ``test_bist_start`` tested two macros and reported a
@@ -80,10 +82,9 @@ say so.
      - medium
      - All fail flags reach the controller at the same fixed latency, the
        top's wrappers delaying theirs to match.
-     - Own BIST simulation with one fault planted in a top and one in a
-       partition wrapper, each reported with its own macro and address.
-       This check is not written yet, and goes with the final-netlist BIST
-       check
+     - ``make test-bist-netlist``: March C- on the final netlists with a
+       fault planted at COEF A address 101 and one at SNAP 0 address 100,
+       each reported with its own macro and address
    * - R7
      - VSS had five feed points over each region, ten in all, and the IR run
        modelled the rail that returns both domains' current as the best fed.
@@ -136,8 +137,8 @@ say so.
        ``rail_off_ok`` toggles and the chip may cut VDD_SW during test.
      - medium
      - A gate forces ``rail_off_ok`` to 0 while ``test_mode`` is 1.
-     - Scan shift simulation, which checks that ``rail_off_ok`` stays low
-       (after scan stitching)
+     - ``make test-scan-shift``, which checks that ``rail_off_ok`` stays
+       low through the shift and with its flop forced to 1
    * - S4
      - The core-in-reset flag was set asynchronously and entered APB logic
        unsynchronized on assertion, and an access could see it in some flops

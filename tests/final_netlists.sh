@@ -1,0 +1,63 @@
+# ============================================================================
+# final_netlists.sh  File list of both final netlists
+# ============================================================================
+
+# Sourced by the gate-level checks with WORK and CHECK set. Writes
+# $WORK/netlists.f with the kit's cell and SRAM models and the routed
+# netlists of acq_sweep and hilsar_acq, or returns 1.
+
+final_netlist() {
+  local level=$1
+  local database=build/$level/final.odb
+  local netlist=build/$level/final.v
+
+  if [ ! -f "$database" ]; then
+    echo "$CHECK: $database is missing, the level is not routed" >&2
+    return 1
+  fi
+  if [ -f "$netlist" ] && [ ! "$netlist" -ot "$database" ]; then
+    echo "$netlist"
+    return 0
+  fi
+
+  # The flow writes no netlist beside this database, so one is written here
+  # from it. The layout command comes from make (LAYOUT in tools/tools.mk).
+  netlist=$WORK/${level}_final.v
+  if [ -f "$netlist" ] && [ ! "$netlist" -ot "$database" ]; then
+    echo "$netlist"
+    return 0
+  fi
+  if [ -z "${LAYOUT:-}" ]; then
+    echo "$CHECK: LAYOUT is not set, so $database cannot be written out" >&2
+    return 1
+  fi
+  cat > "$WORK/write_$level.tcl" <<EOF
+read_db $database
+write_verilog $netlist
+EOF
+  if ! $LAYOUT "$WORK/write_$level.tcl" > "$WORK/write_$level.log" 2>&1 || [ ! -s "$netlist" ]; then
+    echo "$CHECK: no netlist could be written from $database" >&2
+    return 1
+  fi
+  echo "$netlist"
+}
+
+final_netlists() {
+  local partition top
+  partition=$(final_netlist acq_sweep) || return 1
+  top=$(final_netlist hilsar_acq) || return 1
+
+  local models=$PDK_ROOT/ihp-sg13g2/libs.ref
+  {
+    echo "+define+FUNCTIONAL"
+    echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    for macro in 256x64 256x48 256x32; do
+      echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
+    done
+    echo "$models/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "-v $models/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "$partition"
+    echo "$top"
+  } > "$WORK/netlists.f"
+  echo "$CHECK: netlists $partition and $top"
+}
