@@ -57,7 +57,9 @@
     "instance": "dut.u_sweep",
     "plusargs": [
       "+test=sweep",
-      "+test=workload"
+      "+test=workload",
+      "+test=bist",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -370,6 +370,30 @@ def main():
                                                model.sat(best_score, 32) & 0xFFFFFFFF))
     write("sweep_best.hex", lines,
           "{count[11:0], index[7:0], set[7:0], step[31:0], score[31:0]} of the best pick per count")
+
+    # six hypotheses from 64, so that the best is neither the first nor at index 0
+    first, count = 64, 6
+    window_step0 = (step0 + first * step_inc) & 0xFFFFFFFF
+    window_set0 = set0 + (first >> set_shift)
+    window = model.sweep(snapshot_i, snapshot_q, bank, count, window_step0, step_inc,
+                         window_set0, set_shift, kp_shift, ki_shift)
+    settings = [
+        (window_step0, "SWEEP_STEP0"),
+        (step_inc, "SWEEP_STEP_INC"),
+        (window_set0 | set_shift << 8 | kp_shift << 16 | ki_shift << 20, "SWEEP_SET"),
+        (count, "SWEEP_COUNT"),
+    ]
+    write("sweep_window_cfg.hex", ["%08x  // %s" % (value, text) for value, text in settings],
+          "settings of a sweep over hypotheses 64 to 69 of sweep_cfg.hex")
+    write("sweep_window_records.hex",
+          ["%08x%08x" % (energy & 0xFFFFFFFF, metric & 0xFFFFFFFF)
+           for metric, energy in zip(window["metric"], window["energy"])],
+          "{REC HI = E, REC LO = M} of hypotheses 0 to 5")
+    best, best_score = model.best_pick(window["metric"], window["energy"], count)
+    write("sweep_window_best.hex",
+          ["%03x%02x%02x%08x%08x" % (count, best, window["sets"][best], window["steps"][best],
+                                     model.sat(best_score, 32) & 0xFFFFFFFF)],
+          "{count[11:0], index[7:0], set[7:0], step[31:0], score[31:0]} of the best pick")
     return 0
 
 

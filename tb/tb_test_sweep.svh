@@ -165,6 +165,20 @@
       end
   endtask
 
+  // Lane words change only by MEM_CMD. Each read follows a write to another
+  // word, so MEM_ADDR moves while MEM_WDATA still holds the other word's data.
+  task automatic check_lane_words();
+    for (int lane = 0; lane < LANES; lane++) begin
+      mem_write(MEM_LANE0 + lane, 200, 64'h0123_4567_89AB_CDEF ^ 64'(lane));
+      mem_write(MEM_LANE0 + lane, 201, 64'hFEDC_BA98_7654_3210 ^ 64'(lane));
+      reg_write(MEM_WDATA_LO, 32'h5555_AAAA);
+      reg_write(MEM_WDATA_HI, 32'hAAAA_5555);
+      repeat (20) @(negedge clk);
+      mem_expect(MEM_LANE0 + lane, 200, 64'h0123_4567_89AB_CDEF ^ 64'(lane));
+      mem_expect(MEM_LANE0 + lane, 201, 64'hFEDC_BA98_7654_3210 ^ 64'(lane));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Seed load in the middle of a symbol
   // --------------------------------------------------------------------------
@@ -240,6 +254,13 @@
 
     watchdog_cycles = 150_000;
     power_on_reset();
+
+    // The partition's macros pass BIST and are left cleared
+    fill_macros(SWITCHED_MACROS);
+    run_bist_apb();
+    check_bist_result(16'h0000, 16'h0000, "before the sweeps");
+    check_macros_cleared(SWITCHED_MACROS);
+
     load_sweep_vectors();
     load_live_bank('{0, 5});
     outputs = '{"live_open"};
@@ -248,6 +269,7 @@
 
     // Count 1: one lane replays, the other stays idle
     load_lane_sets(3);
+    check_lane_words();
     prefill_records(0, 7);
     prefill_records(255, 255);
     configure_sweep(1);
@@ -285,6 +307,21 @@
     reg_expect(SWEEP_STATUS, 32'h0, 32'h0000_0003);
     reg_expect(SEED_INFO, 32'h0);
     reg_write(SEED_CMD, 32'h1, 1'b1);
+
+    // Six hypotheses further on, where the best is the last record
+    $readmemh({CASES, "sweep_window_cfg.hex"}, sweep_config);
+    $readmemh({CASES, "sweep_window_records.hex"}, record_words);
+    foreach (best_words[line])
+      best_words[line] = '0;
+    $readmemh({CASES, "sweep_window_best.hex"}, best_words);
+    load_lane_sets(int'(sweep_config[3]));
+    prefill_records(0, 7);
+    configure_sweep(int'(sweep_config[3]));
+    start_sweep_capture();
+    wait_sweep_done(int'(sweep_config[3]));
+    check_sweep_results(int'(sweep_config[3]), 7);
+    best_of(int'(sweep_config[3]), best, score);
+    expect_true("best of the window sweep is not its first record", best != 0);
   endtask
 
   // --------------------------------------------------------------------------
