@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 04: Top-Level VSS Island over the Partition
-==============================================
+===============================================
 
 After the outline was derived again (run 01), placement of ``hilsar_acq``
 stopped at its supply check.

@@ -122,3 +122,13 @@ ones.
      - 0 (router)
      - 54.6%
      - 07_top_first_signoff.rst
+   * - 08
+     - ``acq_sweep``, whole sign-off of the final build
+     - sign-off
+     - +0.420
+     - 0
+     - +0.075
+     - 2 edges
+     - 0 (deck)
+     - 55.9%
+     - 08_partition_whole_signoff.rst

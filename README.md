@@ -17,10 +17,13 @@ partition as its abstract in the south and the two coefficient SRAMs on the
 north edge. `runs/acq_sweep_routed.png` shows the routed partition.
 
 **Status: not signed off.** Both levels are routed with no router
-violation and have GDS. Each level has had one whole sign-off run, both
-ending in SIGNOFF FAIL, mostly on a testbench fault that has since been
-fixed (runs 06 and 07). The open items are listed in `signoff/pending` and
-under "Closed and open" below.
+violation and have GDS. The partition's whole sign-off on its final build
+(run 08) passed 27 checks, DRC and LVS among them, and failed only on
+mutants, which stand in `signoff/pending`.
+The top level's last whole run (run 07) judged an earlier layout and
+failed; its final layout passes every timing, layout, power and IR check
+in `--only` runs, but has had no whole run with DRC and LVS. The open items
+are listed in `signoff/pending` and under "Closed and open" below.
 
 ## Targets and results
 
@@ -39,38 +42,48 @@ result, with the run that measured it.
 | Setup, `hilsar_acq`, routed (partition by its views) | 0 ns | +0.732 ns | sign-off `--only`, run 07, commit ef41c2c |
 | Hold, `hilsar_acq`, routed | 0 ns | +0.090 ns | sign-off `--only`, run 07 |
 | Static IR drop, `hilsar_acq` | 1.0% | 0.075% (VSS), partition current left out | sign-off `--only ir`, run 07 |
-| Static IR drop, `acq_sweep` | 0.6% | 0.23% (VSS), own vectorless estimate | run 05 |
-| Isolation with VDD_SW off, four-state | no unknown | no unknown in 281 always-on flops and the outputs (RTL) | `make test-iso` |
+| Static IR drop, `acq_sweep`, at the workload's power (16.35 mW) | 0.6% | 0.04% (VSS), 0.02% (VDD_SW) | whole sign-off, run 08, commit 4c5295f |
+| DRC and LVS, `acq_sweep` | clean | clean | whole sign-off, run 08 |
+| Isolation with VDD_SW off, four-state | no unknown | none on the RTL (281 flops) and on the final netlists (2,841 flops, 94 output bits) | `make test-iso`, `make test-iso-netlist` |
 | No control output unknown after reset | none | none (RTL) | `make test-xreset` |
-| Memory BIST, all ten macros | pass | pass on the RTL (`test=bist`); not run on the netlist | |
+| Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults at COEF A 101 and SNAP 0 100 reported with their own macro and address | `make test-bist-netlist` |
+| Scan shift through all eight chains, final netlists | no wrong bit | 0 wrong or unknown bits, `rail_off_ok` low | `make test-scan-shift` |
+| Flat timing of both levels, every mode | 0 ns | setup +0.214 ns, hold +0.033 ns | `make test-flat` |
 
 ## Closed and open
 
-Closed: the specification, the bit-accurate reference model and the full RTL
-of both levels (two lanes, 60,392 cells at first synthesis); the
-self-checking testbench, whose nine runs pass in Verilator and in the
-four-state simulator, with `signoff --only lock,design,bench` passing on
-both levels; coverage of lines and branches (passes); constraints for every
-mode; both levels placed within 5% of the period, with clock trees, routed
-with no router violation and with GDS; setup and hold met on the routed
-layouts at every corner with extracted parasitics; the placed partition
-proved equal to its RTL in CI.
+Closed:
+- The specification, the bit-accurate reference model and the full RTL of
+  both levels, two lanes, 60,392 cells at first synthesis.
+- The self-checking testbench: nine runs pass in Verilator and in the
+  four-state simulator, and `signoff --only lock,design,bench` passes on
+  both levels. Coverage passes. Mutants pass at the top (26 of 30, control
+  15 of 20).
+- Constraints for every mode, both levels placed within 5% of the period,
+  with clock trees, routed with no router violation, and with GDS.
+- Setup and hold met at every corner on both routed levels with extracted
+  parasitics, by the sign-off per level and by the project's flat run.
+- The project's own checks on the final netlists: scan shift through all
+  eight chains, March C- on all ten macros with planted faults, and the
+  isolation check with VDD_SW off. On the RTL: the isolation and
+  four-state reset checks and the 255- and 256-hypothesis sweeps.
+- The partition's whole sign-off: 27 checks pass, DRC and LVS among
+  them; only mutants fail (run 08).
 
-Open, each with its figure in `signoff/pending` or below:
-- Mutants: 19 of 30 caught at the top and 20 of 30 in the partition
-  (85% needed). Survivors wait for better tests.
-- A whole sign-off of each level on its final layout; the last whole runs
-  (06, 07) judged earlier layouts. DRC of the top's GDS showed 6,144
-  Metal1 pin off-grid markers inside the partition, not yet explained.
-- Gate-level simulation, power and the sign-off's IR check on the
-  partition, which need the whole run.
-- Flat timing across both levels, the scan shift simulation through all
-  eight chains, March C- and the isolation check on the final netlists,
-  and the planted-fault BIST check of review R6: not written yet.
-- An RTL assertion on the BIST enable (`a_bist_en_idle_before`/`_after`)
-  fires in RTL runs from some random start states; gate-level runs have no
-  assertions, so the sign-off does not see it, but it is not explained.
-- RTL freeze has not been declared.
+Open:
+- Mutants of the partition: 23 of 30 caught, 26 needed (`signoff/pending`).
+- A whole sign-off of the top on its final layout, with DRC and LVS. The
+  last whole run showed 6,144 Metal1 pin off-grid markers inside the
+  partition on the merged GDS, on shapes of the SRAMs' own cells whose names
+  clash with the top's copies of the same SRAM GDS; not yet explained.
+- RTL freeze is not declared.
+- An RTL assertion on the BIST enable (`a_bist_en_idle_before` and
+  `_after`) fires in some RTL runs from random start states. Gate-level
+  runs have no assertions, so the sign-off does not see it; the cause is
+  not found yet.
+- A single CTRL write that sets both `live_en` and `bank_sel` swaps banks at
+  once; the interface document does not state this case yet.
+- The top's own abstract and timing model for the chip are not built.
 
 ## Use
 
