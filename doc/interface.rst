@@ -922,6 +922,10 @@ or resource, and their outcomes, are listed below.
        specification's Sections 5.4 and 5.10 define. An interpolant always uses
        words of one bank. ``swap_pending`` then clears. Writing ``bank_sel``
        back before the swap cancels it
+   * - One CTRL write that sets ``live_en`` and changes ``bank_sel``
+       together, from a stopped live path
+     - The live path is still stopped in the cycle of the write, so the swap
+       takes place at once, before the first sample is accepted
    * - MEM_CMD access to a lane, snapshot or record SRAM (index 2 to 9 or
        15) during a sweep, capture included
      - Refused with PSLVERR, nothing is done

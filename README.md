@@ -81,8 +81,6 @@ Open:
   `_after`) fires in some RTL runs from random start states. Gate-level
   runs have no assertions, so the sign-off does not see it; the cause is
   not found yet.
-- A single CTRL write that sets both `live_en` and `bank_sel` swaps banks at
-  once; the interface document does not state this case yet.
 - The top's own abstract and timing model for the chip are not built.
 
 ## Use
