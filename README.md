@@ -82,6 +82,10 @@ Open:
   runs have no assertions, so the sign-off does not see it; the cause is
   not found yet.
 - The top's own abstract and timing model for the chip are not built.
+- The flow and the project's flat timing read the kit's standard-cell
+  Liberty (0.1.4), while the sign-off reads the open flow platform's copy
+  (0.1.3). The newer one is slower: the partition's worst setup is +0.420
+  ns in the sign-off and +0.214 ns in the flat run.
 
 ## Use
 
