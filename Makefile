@@ -20,11 +20,12 @@ export BUILD_DIR := $(abspath $(BUILD))
 # ----------------------------------------------------------------------------
 
 # A stage is redone when the content of its inputs changes, not their dates.
-# Each stage has a stamp with the hashes of its inputs, rewritten only when
-# they differ, and the stage's result depends on the stamp alone.
+# Each stage has a stamp with the hashes of its inputs and the command that
+# runs it, rewritten only when they differ, and the stage's result depends on
+# the stamp alone.
 define write_stamp
 @mkdir -p $(dir $@)
-@sha256sum $(1) > $@.new
+@{ sha256sum $(1); printf 'command: %s\n' '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -63,49 +64,49 @@ partition_views  = $(if $(filter hilsar_acq,$(1)),$(PARTITION_VIEWS))
 define level_rules
 
 $(BUILD)/$(1)/stamps/synth: FORCE
-	$$(call write_stamp,$(RTL_FILES) $(call sdc_files,$(1)) $(SYNTH_SCRIPTS) $(TOOL_FILES))
+	$$(call write_stamp,$(RTL_FILES) $(call sdc_files,$(1)) $(SYNTH_SCRIPTS),$(SYNTHESIS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	$(SYNTHESIS) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(call partition_views,$(1)) FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	$(LAYOUT) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
 
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$(LAYOUT) flow/$(1)/place.tcl > $(BUILD)/$(1)/3_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_place.log; exit 1)
 
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$(LAYOUT) flow/$(1)/cts.tcl > $(BUILD)/$(1)/4_cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/4_cts.log; exit 1)
 
 $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(LAYOUT) flow/$(1)/route.tcl > $(BUILD)/$(1)/5_route.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_route.log; exit 1)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/eco
 	$(LAYOUT) flow/$(1)/eco.tcl > $(BUILD)/$(1)/final.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final.def $(GDS_SCRIPTS))
+	$$(call write_stamp,$(BUILD)/$(1)/final.def $(GDS_SCRIPTS),$(PYTHON_EXE))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 	$$(PYTHON_EXE) flow/gds.py $(1) > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
 
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)) $(TOOL_FILES))
+	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 # One session a corner, the slow one last, since it also writes the LEF
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
@@ -150,7 +151,7 @@ all: views gds
 
 # Equivalence of the partition's placed netlist with its RTL
 $(BUILD)/acq_sweep/stamps/equivalence: $(BUILD)/acq_sweep/3_place.odb FORCE
-	$(call write_stamp,$(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/stamps/synth tools/equiv.sh tools/remove_port.py $(TOOL_FILES))
+	$(call write_stamp,$(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/stamps/synth tools/equiv.sh tools/remove_port.py,$(EQUIVALENCE))
 
 $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalence
 	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
