@@ -35,6 +35,3 @@ SIMULATION_NETLIST = poppy sim --threads 4 -nospecify
 
 # Words: LEVEL NETLIST SYNTHESIS_FOLDER FOLDER
 EQUIVALENCE = tools/equiv.sh
-
-# Files whose change redoes every stage that the tools run
-TOOL_FILES = tools/tools.mk
