@@ -54,6 +54,7 @@ VIEWS_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/views.tcl
 #   make hilsar_acq-place PARTITION_VIEWS=build/acq_sweep/2_floorplan.odb
 PARTITION_VIEWS ?= $(BUILD)/acq_sweep/views/acq_sweep.lef
 partition_views  = $(if $(filter hilsar_acq,$(1)),$(PARTITION_VIEWS))
+partition_libs   = $(if $(filter hilsar_acq,$(1)),$(foreach corner,fast typ slow,$(BUILD)/acq_sweep/views/acq_sweep_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -105,8 +106,8 @@ $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb FORCE
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 	$$(PYTHON_EXE) flow/gds.py $(1) > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
 
-$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb $(call partition_views,$(1)) FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call partition_libs,$(1)) $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 # One session a corner, the slow one last, since it also writes the LEF
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
@@ -156,9 +157,10 @@ $(BUILD)/acq_sweep/stamps/equivalence: $(BUILD)/acq_sweep/3_place.odb FORCE
 $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalence
 	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
 
-test-lock-design-bench:
-	signoff run signoff/acq_sweep.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/acq_sweep_bench
-	signoff run signoff/hilsar_acq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/hilsar_acq_bench
+# The lock, the benches, their coverage and their mutant scores
+test-function:
+	signoff run signoff/acq_sweep.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/acq_sweep_bench
+	signoff run signoff/hilsar_acq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hilsar_acq_bench
 
 test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
 
@@ -203,17 +205,27 @@ test-flat:
 
 .PHONY: test-flat
 
+# The kit's SRAMs inside the top's GDS, the partition's included, against
+# the kit's own layout, and once with a planted box that must fail
+test-kit-macros: hilsar_acq-gds
+	$(PYTHON_EXE) flow/check_kit_macros.py $(BUILD)/hilsar_acq/final.gds
+	$(PYTHON_EXE) flow/check_kit_macros.py $(BUILD)/hilsar_acq/final.gds --plant $(BUILD)/hilsar_acq/planted_macro.gds
+	! $(PYTHON_EXE) flow/check_kit_macros.py $(BUILD)/hilsar_acq/planted_macro.gds
+	rm -f $(BUILD)/hilsar_acq/planted_macro.gds
+
+.PHONY: test-kit-macros
+
 # Every level from a clean checkout to GDS, the whole sign-off of each, the
 # partition first, and the project's own checks
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
-	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist
+	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros
 
 .PHONY: signoff
 
 # The landing checks, which CI runs
-test: test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset
+test: test-function test-equivalence test-early test-floorplan test-iso test-xreset
 
-.PHONY: test test-lock-design-bench test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
+.PHONY: test test-function test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
         test-scan-shift test-bist-netlist test-iso-netlist

@@ -26,6 +26,9 @@ build writes.
    * - Netlist and DEF of each level
      - ``build/LEVEL/final.def``, ``final.odb``
      - ``flow/LEVEL/eco.tcl``
+   * - Abstract and timing views of the top, one Liberty file a corner
+     - ``build/hilsar_acq/views/hilsar_acq.lef``, ``hilsar_acq_{slow,typ,fast}.lib``
+     - ``flow/views.tcl``
    * - Abstract and timing views of the partition, one Liberty file a corner
      - ``build/acq_sweep/views/acq_sweep.lef``, ``acq_sweep_{slow,typ,fast}.lib``
      - ``flow/views.tcl``
@@ -39,9 +42,17 @@ build writes.
      - ``constraints/hilsar_acq.upf``
      - committed
 
-The top's own abstract and timing model are not built yet. The block is not
-signed off (see the README), so the views are for floorplanning and early
-integration only.
+Each corner's Liberty file is written in a session of its own, from the
+functional constraints without their driving cells, because the chip drives
+the block's pins with its own cells. The top's timing model holds the
+partition through the partition's Liberty file of the same corner. The model
+leaves out exceptions that name ``-through`` or ``-to`` points. In the
+functional constraints those are the bounds on the crossings between ``clk``
+and ``apb_pclk``, which lie inside the block, so the model's arcs at the
+ports keep their single-cycle budgets.
+
+The block is not signed off yet (see the README), so the views are for
+floorplanning and early integration only.
 
 2 Supplies and Grid
 ===================

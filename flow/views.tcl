@@ -6,9 +6,11 @@
 # loaded every view would get the slow corner's clock to output. LEVEL and
 # VIEW_CORNER choose the view, and the slow session also writes the LEF.
 
-set level  $::env(LEVEL)
-set corner $::env(VIEW_CORNER)
+set level $::env(LEVEL)
 source [file join [file dirname [file normalize [info script]]] $level setup.tcl]
+
+# Set after the level's setup, whose own loops use the name corner
+set corner $::env(VIEW_CORNER)
 
 # Corner   cells               SRAMs
 set view_corners {
@@ -56,6 +58,9 @@ foreach {name cell_suffix sram_suffix} $view_corners {
             read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_suffix.lib
         }
     }
+}
+if {[info exists partition]} {
+    read_liberty $build_dir/$partition/views/${partition}_$corner.lib
 }
 read_db [stage_file $level final odb]
 
