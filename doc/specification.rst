@@ -494,7 +494,7 @@ machine. Its states and their outputs are listed below.
    * - WAKE
      - 1
      - engaged
-     - released
+     - asserted
      - running
      - 0
      - 0
@@ -520,7 +520,9 @@ machine. Its states and their outputs are listed below.
      - 0
      - 0
 
-The machine resets to OFF. A 64-cycle hold counter restarts at ``rst_n`` and
+The sweep clock starts in WAKE, one cycle before the switched reset is
+released, so that the partition's first clock edge after power-up falls
+inside its reset. The machine resets to OFF. A 64-cycle hold counter restarts at ``rst_n`` and
 whenever ``rail_off_ok`` falls, and keeps the machine in OFF while the chip
 may still be cutting VDD_SW. A domain that goes down during BIST stays down
 until the run ends, because the run would otherwise reach its macros with no

@@ -99,9 +99,10 @@ module acq_rail
         // A domain that went down during BIST stays down until the run ends,
         // because the run would reach its macros with no idle cycle around
         // their BIST enable.
+        // The switched clock starts one cycle ahead of the reset's release,
+        // so that the partition's first clock edge still sees its reset.
         RAIL_OFF: begin
           if (!pd_req && hold_done && !off_ok && !bist_busy) begin
-            sw_rst_n_q  <= 1'b1;
             clock_run_q <= 1'b1;
             via_request <= 1'b0;
             state       <= RAIL_WAKE;
@@ -109,6 +110,7 @@ module acq_rail
         end
 
         RAIL_WAKE: begin
+          sw_rst_n_q   <= 1'b1;
           iso_open_q   <= 1'b1;
           domain_ready <= 1'b1;
           state        <= RAIL_ON;
