@@ -73,6 +73,7 @@
       "+test=rail",
       "+test=bist",
       "+test=sweep",
+      "+test=sweep_edges",
       "+test=live_events",
       "+test=rail_off_live",
       "+test=workload"

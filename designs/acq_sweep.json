@@ -57,6 +57,7 @@
     "instance": "dut.u_sweep",
     "plusargs": [
       "+test=sweep",
+      "+test=sweep_edges",
       "+test=workload",
       "+test=bist",
       "+test=registers"

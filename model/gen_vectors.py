@@ -5,6 +5,7 @@
 
 """Write the live-path and sweep vector files of tests/cases from the model."""
 
+import copy
 import os
 import sys
 
@@ -265,6 +266,184 @@ def fold_case(bank):
 
 
 # ----------------------------------------------------------------------------
+# Lane timing loop on its positive rail
+# ----------------------------------------------------------------------------
+
+class LaneStepper:
+    """One lane of model.lane_replay, advanced one sample at a time so that
+    the snapshot can be built from the lane's own output times."""
+
+    def __init__(self, bank, step, coef_set, kp_shift, ki_shift):
+        octave = model.rate_octave(step)
+        self.kp_shift = max(kp_shift - octave, 0)
+        self.ki_shift = max(ki_shift - octave, 0)
+        self.step = max(step, model.STEP_MIN)
+        self.coef = model.unpack_set(bank[4 * coef_set:4 * coef_set + 4])
+        self.phase = model.START_PHASE
+        self.due = False
+        self.mu = 0
+        self.mu_ontime = True
+        self.next_ontime = True
+        self.filter = model.LoopFilter()
+        self.corr_next = 0
+        self.corr_later = 0
+        self.mid = (0, 0)
+        self.previous = (0, 0)
+        self.metric = 0
+        self.energy = 0
+        self.history_i = [0, 0, 0]
+        self.history_q = [0, 0, 0]
+        self.index = 0
+        self.sums = []
+
+    def push(self, value_i, value_q):
+        """Returns 'mid', 'ontime' or None for the output this sample closes."""
+        window_i = self.history_i + [value_i]
+        window_q = self.history_q + [value_q]
+        self.history_i = window_i[1:]
+        self.history_q = window_q[1:]
+
+        applied = self.corr_next
+        self.corr_next = self.corr_later
+        self.corr_later = 0
+
+        emitted = None
+        increment = self.step if self.due else 0
+        self.phase = model.signed(self.phase - model.ONE + increment + applied,
+                                  model.PHASE_WIDTH)
+        if self.due:
+            out = model.farrow(window_i, window_q, model.horner(self.coef, self.mu))
+            self.next_ontime = not self.next_ontime
+            if self.mu_ontime:
+                err = model.gardner(self.mid, self.previous, out)
+                scaled = err * 4096
+                integrator = model.sat(self.filter.integrator + (scaled >> self.ki_shift), 32)
+                self.sums.append((self.index, (scaled >> self.kp_shift) + integrator))
+                self.corr_later = self.filter.update(err, self.kp_shift, self.ki_shift)
+                if self.index >= model.SCORE_FIRST_SAMPLE:
+                    self.metric = model.sat(self.metric + model.symbol_metric(self.mid, out), 32)
+                    self.energy = min(self.energy + (err >> 4) ** 2, (1 << 32) - 1)
+                self.previous = out
+                emitted = "ontime"
+            else:
+                self.mid = out
+                emitted = "mid"
+
+        self.due = self.phase < 0
+        if self.due:
+            self.mu = (self.phase >> 8) & 0xFFFF
+            self.mu_ontime = self.next_ontime
+        self.index += 1
+        return emitted
+
+    def next_is_ontime(self):
+        return self.mu_ontime if self.due else self.next_ontime
+
+
+RAIL_TOP = (1 << 31) - 1
+RAIL_LEVEL = 2000
+
+
+def rail_snapshot(bank, step, coef_set, kp_shift, ki_shift):
+    """Snapshot that drives one lane's integrator onto its positive rail and
+    then gives a symbol with a small negative error, so that the correction
+    (proportional term plus integrator) lies just below the rail.
+
+    Levels are held between outputs. Each mid output repeats the previous
+    on-time sign and each on-time output takes the other sign, which gives
+    the largest positive Gardner error. Random samples follow the rail
+    symbol, so that a change of its correction shows in later outputs."""
+    rng = np.random.default_rng(61)
+    lane = LaneStepper(bank, step, coef_set, kp_shift, ki_shift)
+    samples = []
+    sign = 1
+
+    def feed(value):
+        samples.append(value)
+        return lane.push(*value)
+
+    # Positive errors until the integrator rides the rail
+    while lane.filter.integrator < RAIL_TOP:
+        level = (-sign if lane.next_is_ontime() else sign) * RAIL_LEVEL
+        if feed((level, level)) == "ontime":
+            sign = -sign
+        if len(samples) > 3 * model.CAPTURE_SAMPLES // 4:
+            raise RuntimeError("integrator did not reach its rail")
+
+    # One symbol with a small negative error: a small mid output and an
+    # on-time output a little larger than the previous one
+    base = lane.previous
+    chosen = None
+    for mid_level in range(4, 40):
+        for offset in range(20, 400, 20):
+            trial = copy.deepcopy(lane)
+            added = []
+            emitted = None
+            while emitted != "ontime" and len(samples) + len(added) < model.CAPTURE_SAMPLES:
+                level = ((base[0] + offset, base[1] + offset) if trial.next_is_ontime()
+                         else (mid_level, mid_level))
+                added.append(level)
+                emitted = trial.push(*level)
+            if emitted == "ontime" and RAIL_TOP - (1 << 19) < trial.sums[-1][1] <= RAIL_TOP:
+                chosen = added
+                break
+        if chosen:
+            break
+    if chosen is None:
+        raise RuntimeError("no symbol gives a correction just below the rail")
+    for value in chosen:
+        feed(value)
+    rail_index, rail_sum = lane.sums[-1]
+
+    # Random samples to the end of the snapshot
+    while len(samples) < model.CAPTURE_SAMPLES:
+        feed((int(rng.integers(-1500, 1500)), int(rng.integers(-1500, 1500))))
+    if not lane.sums[-1][0] > rail_index:
+        raise RuntimeError("no on-time output follows the rail symbol")
+    return samples, lane, rail_index, rail_sum
+
+
+def rail_sweep_case(bank):
+    """Two hypotheses, the second (lane 1) at rate word 4.0 on the rail
+    snapshot, with both loop shifts at 0."""
+    step0 = int(3.5 * model.ONE)
+    step_inc = int(0.5 * model.ONE)
+    set0, set_shift, kp_shift, ki_shift, count = 0, 0, 0, 0, 2
+    steps, sets = model.hypotheses(count, step0, step_inc, set0, set_shift)
+    samples, lane, rail_index, rail_sum = rail_snapshot(bank, steps[1], sets[1],
+                                                        kp_shift, ki_shift)
+    snapshot_i = [value[0] for value in samples]
+    snapshot_q = [value[1] for value in samples]
+    result = model.sweep(snapshot_i, snapshot_q, bank, count, step0, step_inc,
+                         set0, set_shift, kp_shift, ki_shift)
+    if (result["metric"][1], result["energy"][1]) != (lane.metric, lane.energy):
+        raise RuntimeError("lane stepper and model disagree on the rail hypothesis")
+
+    write("sweep_rail_snapshot.hex",
+          ["%03x%03x" % (word12(q), word12(i)) for i, q in zip(snapshot_i, snapshot_q)],
+          "{q[11:0], i[11:0]} of the 2048 captured samples in order; hypothesis 1 "
+          "reaches its integrator rail, and the on-time output closed by sample %d "
+          "gives a correction sum of 0x%08x" % (rail_index, rail_sum))
+    settings = [
+        (step0, "SWEEP_STEP0"),
+        (step_inc, "SWEEP_STEP_INC"),
+        (set0 | set_shift << 8 | kp_shift << 16 | ki_shift << 20, "SWEEP_SET"),
+        (count, "SWEEP_COUNT"),
+    ]
+    write("sweep_rail_cfg.hex", ["%08x  // %s" % (value, text) for value, text in settings],
+          "settings of the sweep over sweep_rail_snapshot.hex")
+    write("sweep_rail_records.hex",
+          ["%08x%08x" % (energy & 0xFFFFFFFF, metric & 0xFFFFFFFF)
+           for metric, energy in zip(result["metric"], result["energy"])],
+          "{REC HI = E, REC LO = M} of hypotheses 0 and 1")
+    write("sweep_rail_best.hex",
+          ["%03x%02x%02x%08x%08x" % (count, result["best"], result["sets"][result["best"]],
+                                     result["steps"][result["best"]],
+                                     result["seed_score"] & 0xFFFFFFFF)],
+          "{count[11:0], index[7:0], set[7:0], step[31:0], score[31:0]} of the best pick")
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -394,6 +573,8 @@ def main():
           ["%03x%02x%02x%08x%08x" % (count, best, window["sets"][best], window["steps"][best],
                                      model.sat(best_score, 32) & 0xFFFFFFFF)],
           "{count[11:0], index[7:0], set[7:0], step[31:0], score[31:0]} of the best pick")
+
+    rail_sweep_case(bank)
     return 0
 
 

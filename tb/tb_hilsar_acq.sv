@@ -193,6 +193,7 @@ module tb_hilsar_acq;
       "bist"         : test_bist();
       "sweep"        : test_sweep();
       "sweep_full"   : test_sweep_full();
+      "sweep_edges"  : test_sweep_edges();
       "registers"    : test_registers();
       "live_events"  : test_live_events();
       default        : fail($sformatf("unknown test %s", test_name));

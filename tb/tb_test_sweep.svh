@@ -150,6 +150,7 @@
 
     // The sweep cannot be shorter than its capture and replays
     reg_read(SWEEP_CYCLES, cycles);
+    $display("%s: sweep of %0d cycles", what, cycles);
     expect_true($sformatf("%s: SWEEP_CYCLES %0d too short", what, cycles),
                 cycles >= 32'((replays_of(count) + 1) * REPLAY_SAMPLES * 4));
   endtask
@@ -436,4 +437,60 @@
     $display("FIGURE replay_cycles %0d", replay_period);
     $display("FIGURE live_latency_cycles %0d", worst);
     $display("FIGURE loop_latency_cycles %0d", loop_latency);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane loop on its rail, then a sparse capture
+  // --------------------------------------------------------------------------
+
+  // One sample every 5 to 9 cycles. The replay then reads faster than the
+  // capture writes, so it must wait for the whole window.
+  task automatic play_snapshot_sparse();
+    for (int sample = 0; sample < 2048; sample++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_i     = snapshot_words[sample][11:0];
+      in_q     = snapshot_words[sample][23:12];
+      @(negedge clk);
+      in_valid = 1'b0;
+      repeat (3 + sample % 5) @(negedge clk);
+    end
+  endtask
+
+  task automatic test_sweep_edges();
+    int count;
+
+    watchdog_cycles = 90_000;
+    power_on_reset();
+    load_coefficients_file();
+    reg_write(CTRL, 32'h0000_0001);
+
+    // Hypothesis 1 drives the integrator of lane 1 onto its positive rail,
+    // and one symbol then leaves the correction just below it
+    $readmemh({CASES, "sweep_rail_snapshot.hex"}, snapshot_words);
+    $readmemh({CASES, "sweep_rail_cfg.hex"}, sweep_config);
+    $readmemh({CASES, "sweep_rail_records.hex"}, record_words);
+    foreach (best_words[line])
+      best_words[line] = '0;
+    $readmemh({CASES, "sweep_rail_best.hex"}, best_words);
+    count = int'(sweep_config[3]);
+    load_lane_sets(count);
+    prefill_records(0, 3);
+    configure_sweep(count);
+    start_sweep_capture();
+    wait_sweep_done(count);
+    check_sweep_results(count, 3);
+
+    // Samples far apart, over the rail sweep's snapshot
+    load_sweep_vectors();
+    count = 2;
+    load_lane_sets(count);
+    prefill_records(0, 3);
+    configure_sweep(count);
+    reg_write(SWEEP_CMD, 32'h1);
+    reg_expect(SWEEP_STATUS, 32'h0000_0005, 32'h0000_FF07);
+    play_snapshot_sparse();
+    wait_sweep_done(count);
+    check_sweep_results(count, 3);
+    check_snapshot();
   endtask
