@@ -132,3 +132,13 @@ ones.
      - 0 (deck)
      - 55.9%
      - 08_partition_whole_signoff.rst
+   * - 09
+     - ``hilsar_acq``, whole sign-off of the final layout
+     - sign-off, gatesim failed
+     - +0.732
+     - 0
+     - +0.090
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 09_top_rail_reset.rst
