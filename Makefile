@@ -12,6 +12,9 @@ BUILD  := build
 # The layout scripts save their stages here too.
 export BUILD_DIR := $(abspath $(BUILD))
 
+# Cores of one whole sign-off run; --only runs take four
+SIGNOFF_CORES ?= 8
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
@@ -126,7 +129,7 @@ $(1)-gds:       $(BUILD)/$(1)/final.gds
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef
 
 $(1)-signoff: $(1)-gds $(1)-views
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds $(1)-views $(1)-signoff
 
@@ -159,14 +162,14 @@ $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalenc
 
 # The lock, the benches, their coverage and their mutant scores
 test-function:
-	signoff run signoff/acq_sweep.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/acq_sweep_bench
-	signoff run signoff/hilsar_acq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hilsar_acq_bench
+	signoff run signoff/acq_sweep.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/acq_sweep_bench
+	signoff run signoff/hilsar_acq.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/hilsar_acq_bench
 
 test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
 
 test-early: acq_sweep-place hilsar_acq-synth
-	signoff run signoff/acq_sweep.toml --early $(BUILD)/acq_sweep/3_place.def --out $(BUILD)/signoff/acq_sweep_early
-	signoff run signoff/hilsar_acq.toml --early $(BUILD)/hilsar_acq/synth.v --out $(BUILD)/signoff/hilsar_acq_early
+	signoff run signoff/acq_sweep.toml -j 4 --early $(BUILD)/acq_sweep/3_place.def --out $(BUILD)/signoff/acq_sweep_early
+	signoff run signoff/hilsar_acq.toml -j 4 --early $(BUILD)/hilsar_acq/synth.v --out $(BUILD)/signoff/hilsar_acq_early
 
 test-floorplan: acq_sweep-place
 	LEVEL=acq_sweep STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
