@@ -174,6 +174,12 @@ test-early: acq_sweep-place hilsar_acq-synth
 test-floorplan: acq_sweep-place
 	LEVEL=acq_sweep STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
+# The top's floorplan and chains 4 to 7 through the clamps. Utilization is
+# judged at placement, where the outline was sized for it.
+test-floorplan-top: hilsar_acq-gds
+	LEVEL=hilsar_acq STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	LEVEL=hilsar_acq STAGE=6_final openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
 # Four-state checks of the project's own: isolation with VDD_SW off, and no
 # control output unknown after reset
 test-iso:
@@ -223,7 +229,7 @@ test-kit-macros: hilsar_acq-gds
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
-	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros
+	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top
 
 .PHONY: signoff
 
@@ -231,4 +237,4 @@ signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-fu
 test: test-function test-equivalence test-early test-floorplan test-iso test-xreset
 
 .PHONY: test test-function test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
-        test-scan-shift test-bist-netlist test-iso-netlist
+        test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top

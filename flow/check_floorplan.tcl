@@ -203,7 +203,11 @@ set usage [design_utilization $core_um]
 set utilization [dict get $usage utilization]
 set text [format "%.1f%% of the core outside hardened blocks, target %.0f%% +/- %.0f" \
     [expr {100 * $utilization}] [expr {100 * $target_util}] [expr {100 * $util_tolerance}]]
-if {abs($utilization - $target_util) <= $util_tolerance} {
+# The outline was sized for the placed utilization. The tree, repairs and
+# fill of later stages add to it, so there it is only reported.
+if {$stage ne "3_place"} {
+    puts "NOTE  utilization: [format %.1f [expr {100 * $utilization}]]% of the core outside hardened blocks at $stage, judged at placement"
+} elseif {abs($utilization - $target_util) <= $util_tolerance} {
     pass utilization $text
 } else {
     miss utilization $text
