@@ -142,3 +142,13 @@ ones.
      - 0 (deck)
      - 54.6%
      - 09_top_rail_reset.rst
+   * - 10
+     - ``acq_sweep``, whole sign-off with the final bench
+     - sign-off, open on mutants
+     - +0.420
+     - 0
+     - +0.075
+     - 2 edges
+     - 0 (deck)
+     - 55.9%
+     - 10_partition_final_signoff.rst
