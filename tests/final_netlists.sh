@@ -2,7 +2,7 @@
 # final_netlists.sh  File list of both final netlists
 # ============================================================================
 
-# Sourced by the gate-level checks with WORK and CHECK set. Writes
+# Sourced by the gate-level checks after common/setup.sh. Writes
 # $WORK/netlists.f with the kit's cell and SRAM models and the routed
 # netlists of acq_sweep and hilsar_acq, or returns 1.
 
@@ -47,15 +47,8 @@ final_netlists() {
   partition=$(final_netlist acq_sweep) || return 1
   top=$(final_netlist hilsar_acq) || return 1
 
-  local models=$PDK_ROOT/ihp-sg13g2/libs.ref
   {
-    echo "+define+FUNCTIONAL"
-    echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    for macro in 256x64 256x48 256x32; do
-      echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
-    done
-    echo "$models/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    echo "-v $models/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    kit_models
     echo "$partition"
     echo "$top"
   } > "$WORK/netlists.f"

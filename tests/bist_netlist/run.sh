@@ -13,36 +13,23 @@
 
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root" || exit 1
-
 CHECK=bist_netlist
-WORK=build/bist_netlist
-
-if [ -z "${SIMULATION:-}" ]; then
-  echo "$CHECK: SIMULATION is not set; run through make" >&2
-  exit 2
-fi
-if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
-  echo "$CHECK: PDK_ROOT does not hold ihp-sg13g2" >&2
-  exit 2
-fi
-mkdir -p "$WORK"
+# shellcheck source=tests/common/setup.sh
+source "$(dirname "$0")/../common/setup.sh"
 
 # shellcheck source=tests/final_netlists.sh
 source tests/final_netlists.sh
 final_netlists || { echo "$CHECK: FAIL, no netlists"; exit 1; }
 
 # The package gives the register offsets and macro indices
-{ cat "$WORK/netlists.f"; echo "rtl/acq_pkg.sv"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/normal.f"
-{ cat "$WORK/netlists.f"; echo "rtl/acq_pkg.sv"; echo "+define+BIST_FAULT_IN_CLEAN_RUN"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/fault.f"
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "rtl/acq_pkg.sv"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/normal.f"
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "rtl/acq_pkg.sv"; echo "+define+BIST_FAULT_IN_CLEAN_RUN"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/fault.f"
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-timeout 1800 $SIMULATION -f "$WORK/normal.f" --top tb_bist_netlist \
-  > "$WORK/normal.log" 2>&1
+simulate normal tb_bist_netlist 1800
 normal_status=$?
 grep "^BIST\|^FIGURE" "$WORK/normal.log"
 normal_pass=0
@@ -51,8 +38,7 @@ if [ $normal_status -eq 0 ] && grep -q "^BIST PASS" "$WORK/normal.log"; then
 fi
 
 # A fault in the clean run: the check has to fail
-timeout 1800 $SIMULATION -f "$WORK/fault.f" --top tb_bist_netlist \
-  > "$WORK/fault.log" 2>&1
+simulate fault tb_bist_netlist 1800
 fault_status=$?
 fault_seen=0
 if [ $fault_status -ne 0 ] && grep -q "^BIST FAIL: clean" "$WORK/fault.log"; then
@@ -61,10 +47,6 @@ fi
 echo "fault when clean: $(grep -c '^BIST FAIL' "$WORK/fault.log") failure lines, exit $fault_status"
 grep "^BIST clean\|^BIST FAIL: clean" "$WORK/fault.log"
 
-if [ $normal_pass -eq 1 ] && [ $fault_seen -eq 1 ]; then
-  echo "$CHECK: PASS"
-  exit 0
-fi
-[ $normal_pass -eq 1 ] || echo "$CHECK: FAIL, March C- on the netlists failed (exit $normal_status, log in $WORK/normal.log)"
-[ $fault_seen -eq 1 ] || echo "$CHECK: FAIL, a fault in the clean run went unseen (log in $WORK/fault.log)"
-exit 1
+finish $normal_pass $fault_seen \
+  "March C- on the netlists failed (exit $normal_status, log in $WORK/normal.log)" \
+  "a fault in the clean run went unseen (log in $WORK/fault.log)"

@@ -13,7 +13,9 @@ module tb_bist_netlist;
 
   import acq_pkg::*;
 
-  localparam int RUN_LIMIT_CYCLES = 20000;
+  localparam logic  TEST_MODE        = 1'b0;
+  localparam string CHECK            = "BIST";
+  localparam int    RUN_LIMIT_CYCLES = 20000;
 
   // Planted cells, stuck at 1
   localparam int COEF_A_ADDRESS = 101;
@@ -30,69 +32,8 @@ module tb_bist_netlist;
   // Design
   // --------------------------------------------------------------------------
 
-  logic        clk             = 1'b0;
-  logic        apb_pclk        = 1'b0;
-  logic        rst_n           = 1'b0;
-  logic        apb_presetn     = 1'b0;
-  logic        apb_psel        = 1'b0;
-  logic        apb_penable     = 1'b0;
-  logic        apb_pwrite      = 1'b0;
-  logic [11:0] apb_paddr       = '0;
-  logic [31:0] apb_pwdata      = '0;
-  logic        test_bist_start = 1'b0;
-  logic        rail_pwr_good   = 1'b1;
-
-  logic [11:0] out_i;
-  logic [11:0] out_q;
-  logic        out_valid;
-  logic        out_strobe;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  test_scan_out;
-  logic        test_bist_done;
-  logic        test_bist_fail;
-  logic        rail_off_ok;
-  logic        rail_lock;
-
-  hilsar_acq dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .in_i            (12'h0),
-    .in_q            (12'h0),
-    .in_valid        (1'b0),
-    .out_i           (out_i),
-    .out_q           (out_q),
-    .out_valid       (out_valid),
-    .out_strobe      (out_strobe),
-    .apb_pclk        (apb_pclk),
-    .apb_presetn     (apb_presetn),
-    .apb_psel        (apb_psel),
-    .apb_penable     (apb_penable),
-    .apb_pwrite      (apb_pwrite),
-    .apb_paddr       (apb_paddr),
-    .apb_pwdata      (apb_pwdata),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .test_mode       (1'b0),
-    .test_scan_en    (1'b0),
-    .test_scan_in    (8'h0),
-    .test_scan_out   (test_scan_out),
-    .test_bist_start (test_bist_start),
-    .test_bist_done  (test_bist_done),
-    .test_bist_fail  (test_bist_fail),
-    .rail_pwr_good   (rail_pwr_good),
-    .rail_off_ok     (rail_off_ok),
-    .rail_lock       (rail_lock)
-  );
-
-  always #3.571 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever #10.0 apb_pclk = ~apb_pclk;
-  end
+  `include "dut.svh"
+  `include "clocks.svh"
 
   // --------------------------------------------------------------------------
   // Planted faults
@@ -128,29 +69,7 @@ module tb_bist_netlist;
 
   int errors = 0;
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
-                          output logic slverr);
-    int waits;
-    @(posedge apb_pclk);
-    apb_psel    <= 1'b1;
-    apb_pwrite  <= 1'b0;
-    apb_paddr   <= address;
-    @(posedge apb_pclk);
-    apb_penable <= 1'b1;
-    waits = 0;
-    do begin
-      @(posedge apb_pclk);
-      waits++;
-    end while (apb_pready !== 1'b1 && waits < 400);
-    data   = apb_prdata;
-    slverr = apb_pslverr;
-    if (apb_pready !== 1'b1) begin
-      errors++;
-      $display("BIST FAIL: APB read of 0x%03h never completed", address);
-    end
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
+  `include "apb.svh"
 
   // --------------------------------------------------------------------------
   // One run
@@ -160,7 +79,7 @@ module tb_bist_netlist;
   // then compare the pins and the BIST registers with the expected result.
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
     logic slverr;
-    apb_read(address, data, slverr);
+    apb_transfer(1'b0, address, 32'h0, data, slverr);
     if (slverr !== 1'b0) begin
       errors++;
       $display("BIST FAIL: APB read of 0x%03h ended with pslverr %b", address, slverr);
@@ -193,7 +112,7 @@ module tb_bist_netlist;
     attempts = 0;
     refused  = 0;
     do begin
-      apb_read(REG_RAIL_STATUS, rail, slverr);
+      apb_transfer(1'b0, REG_RAIL_STATUS, 32'h0, rail, slverr);
       attempts++;
       if (slverr !== 1'b0) begin
         refused++;

@@ -6,76 +6,24 @@
 
 module tb_iso;
 
+  localparam logic  TEST_MODE = 1'b0;
+  localparam string CHECK     = "ISO";
+
+  // State elements are RTL registers, or flops of the final netlists
+`ifdef ISO_NETLIST
+  localparam string STATE = "flop";
+`else
+  localparam string STATE = "register";
+`endif
+
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
 
-  logic        clk             = 1'b0;
-  logic        apb_pclk        = 1'b0;
-  logic        rst_n           = 1'b0;
-  logic        apb_presetn     = 1'b0;
-  logic [11:0] in_i            = '0;
-  logic [11:0] in_q            = '0;
-  logic        in_valid        = 1'b0;
-  logic        apb_psel        = 1'b0;
-  logic        apb_penable     = 1'b0;
-  logic        apb_pwrite      = 1'b0;
-  logic [11:0] apb_paddr       = '0;
-  logic [31:0] apb_pwdata      = '0;
-  logic        rail_pwr_good   = 1'b1;
+  `include "dut.svh"
+  `include "clocks.svh"
 
-  logic [11:0] out_i;
-  logic [11:0] out_q;
-  logic        out_valid;
-  logic        out_strobe;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  test_scan_out;
-  logic        test_bist_done;
-  logic        test_bist_fail;
-  logic        rail_off_ok;
-  logic        rail_lock;
-
-  hilsar_acq dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .in_i            (in_i),
-    .in_q            (in_q),
-    .in_valid        (in_valid),
-    .out_i           (out_i),
-    .out_q           (out_q),
-    .out_valid       (out_valid),
-    .out_strobe      (out_strobe),
-    .apb_pclk        (apb_pclk),
-    .apb_presetn     (apb_presetn),
-    .apb_psel        (apb_psel),
-    .apb_penable     (apb_penable),
-    .apb_pwrite      (apb_pwrite),
-    .apb_paddr       (apb_paddr),
-    .apb_pwdata      (apb_pwdata),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .test_mode       (1'b0),
-    .test_scan_en    (1'b0),
-    .test_scan_in    (8'h0),
-    .test_scan_out   (test_scan_out),
-    .test_bist_start (1'b0),
-    .test_bist_done  (test_bist_done),
-    .test_bist_fail  (test_bist_fail),
-    .rail_pwr_good   (rail_pwr_good),
-    .rail_off_ok     (rail_off_ok),
-    .rail_lock       (rail_lock)
-  );
-
-  always #3.571 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever #10.0 apb_pclk = ~apb_pclk;
-  end
-
+  // Always-on state, partition outputs and clamps, made by run.sh
   `include "iso_design.svh"
 
   // --------------------------------------------------------------------------
@@ -84,40 +32,16 @@ module tb_iso;
 
   int errors = 0;
 
-  task automatic apb_transfer(input bit write, input logic [11:0] address,
-                              input logic [31:0] data, output logic [31:0] rdata,
-                              output bit slverr);
-    int waits;
-    @(posedge apb_pclk);
-    apb_psel    <= 1'b1;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= data;
-    @(posedge apb_pclk);
-    apb_penable <= 1'b1;
-    waits = 0;
-    do begin
-      @(posedge apb_pclk);
-      waits++;
-    end while (apb_pready !== 1'b1 && waits < 400);
-    rdata  = apb_prdata;
-    slverr = apb_pslverr;
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    if (apb_pready !== 1'b1) begin
-      errors++;
-      $display("ISO FAIL: APB transfer to 0x%03h never completed", address);
-    end
-  endtask
+  `include "apb.svh"
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] rdata;
-    bit          slverr;
+    logic        slverr;
     apb_transfer(1'b1, address, data, rdata, slverr);
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    bit slverr;
+    logic slverr;
     apb_transfer(1'b0, address, 32'h0, data, slverr);
   endtask
 
@@ -148,7 +72,7 @@ module tb_iso;
     $readmemh("tests/cases/live_open_in.hex", sample_words);
     wait (rst_n);
     forever
-      foreach (sample_words[index]) begin
+      for (int index = 0; index < 600; index++) begin
         @(posedge clk);
         in_valid <= 1'b1;
         in_i     <= sample_words[index][23:12];
@@ -164,8 +88,8 @@ module tb_iso;
   // --------------------------------------------------------------------------
 
   bit known_before [FLOP_COUNT];
-  bit checking = 1'b0;
-  bit reported [FLOP_COUNT];
+  bit reported     [FLOP_COUNT];
+  bit checking        = 1'b0;
   int flop_failures   = 0;
   int output_failures = 0;
 
@@ -179,12 +103,12 @@ module tb_iso;
   always @(negedge clk)
     if (checking) begin
       sample_flops();
-      foreach (flop_unknown[index])
+      for (int index = 0; index < FLOP_COUNT; index++)
         if (known_before[index] && flop_unknown[index] && !reported[index]) begin
           reported[index] = 1'b1;
           flop_failures++;
           if (flop_failures <= 20)
-            $display("ISO FAIL: always-on register %s unknown at %0t", flop_names[index], $time);
+            $display("ISO FAIL: always-on %s %s unknown at %0t", STATE, flop_names[index], $time);
         end
       if ($isunknown(output_ports() & outputs_known)) begin
         output_failures++;
@@ -232,16 +156,18 @@ module tb_iso;
     @(negedge clk);
     sample_flops();
     excluded = 0;
-    foreach (flop_unknown[index]) begin
+    for (int index = 0; index < FLOP_COUNT; index++) begin
       known_before[index] = !flop_unknown[index];
       excluded += flop_unknown[index];
       if (flop_unknown[index])
         $display("ISO: %s is unknown already and is not judged", flop_names[index]);
     end
-    foreach (outputs_known[bit_index])
+    for (int bit_index = 0; bit_index < 94; bit_index++)
       outputs_known[bit_index] = !$isunknown(output_ports()[bit_index]);
-    $display("ISO: %0d always-on registers, %0d of them unknown before the partition is",
-             FLOP_COUNT, excluded);
+    $display("ISO: %0d always-on %ss, %0d of them unknown before the partition is",
+             FLOP_COUNT, STATE, excluded);
+    $display("ISO: %0d of 94 output port bits known before the partition is unknown",
+             $countones(outputs_known));
 
     force_partition_outputs_unknown();
 `ifdef ISO_CLAMPS_OPEN
@@ -268,10 +194,10 @@ module tb_iso;
     checking = 1'b0;
 
     if (errors == 0 && flop_failures == 0 && output_failures == 0)
-      $display("ISO PASS: no always-on register or output port became unknown");
+      $display("ISO PASS: no always-on %s or output port became unknown", STATE);
     else
-      $error("ISO FAIL: %0d registers and %0d output samples became unknown, %0d other errors",
-             flop_failures, output_failures, errors);
+      $error("ISO FAIL: %0d %ss and %0d output samples became unknown, %0d other errors",
+             flop_failures, STATE, output_failures, errors);
     $finish;
   end
 

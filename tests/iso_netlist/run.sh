@@ -13,21 +13,9 @@
 
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root" || exit 1
-
 CHECK=iso_netlist
-WORK=build/iso_netlist
-
-if [ -z "${SIMULATION:-}" ]; then
-  echo "$CHECK: SIMULATION is not set; run through make" >&2
-  exit 2
-fi
-if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
-  echo "$CHECK: PDK_ROOT does not hold ihp-sg13g2" >&2
-  exit 2
-fi
-mkdir -p "$WORK"
+# shellcheck source=tests/common/setup.sh
+source "$(dirname "$0")/../common/setup.sh"
 
 # shellcheck source=tests/final_netlists.sh
 source tests/final_netlists.sh
@@ -66,17 +54,26 @@ echo "$CHECK: $flop_count always-on flops, $output_count partition output ports"
   echo "  task automatic force_partition_outputs_unknown();"
   awk '{ printf "    force dut.u_sweep.%s = '"'"'x;\n", $1 }' "$WORK/partition_outputs.txt"
   echo "  endtask"
-} > "$WORK/iso_netlist.svh"
+  echo "  task automatic force_clamps_open();"
+  echo "    force dut.\\u_rail.iso_open_q = 1'b1;"
+  echo "  endtask"
+} > "$WORK/iso_design.svh"
 
-{ cat "$WORK/netlists.f"; echo "+incdir+$WORK"; echo "tests/iso_netlist/tb_iso_netlist.sv"; } > "$WORK/normal.f"
-{ cat "$WORK/netlists.f"; echo "+incdir+$WORK"; echo "+define+ISO_FORCED_OPEN"; echo "tests/iso_netlist/tb_iso_netlist.sv"; } > "$WORK/open.f"
+# The RTL's bench, on the netlists
+{
+  cat "$WORK/netlists.f"
+  echo "+incdir+tests/common"
+  echo "+incdir+$WORK"
+  echo "+define+ISO_NETLIST"
+} > "$WORK/files.f"
+{ cat "$WORK/files.f"; echo "tests/iso/tb_iso.sv"; } > "$WORK/normal.f"
+{ cat "$WORK/files.f"; echo "+define+ISO_CLAMPS_OPEN"; echo "tests/iso/tb_iso.sv"; } > "$WORK/open.f"
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-timeout 1800 $SIMULATION -f "$WORK/normal.f" --top tb_iso_netlist \
-  > "$WORK/normal.log" 2>&1
+simulate normal tb_iso 1800
 normal_status=$?
 grep "^ISO" "$WORK/normal.log" | grep -v "is unknown already" | head -40
 normal_pass=0
@@ -85,8 +82,7 @@ if [ $normal_status -eq 0 ] && grep -q "^ISO PASS" "$WORK/normal.log"; then
 fi
 
 # Isolation forced open: the check has to fail
-timeout 1800 $SIMULATION -f "$WORK/open.f" --top tb_iso_netlist \
-  > "$WORK/open.log" 2>&1
+simulate open tb_iso 1800
 open_status=$?
 open_seen=0
 if [ $open_status -ne 0 ] && grep -q "^ISO FAIL: always-on flop\|^ISO FAIL: output port" "$WORK/open.log"; then
@@ -94,10 +90,6 @@ if [ $open_status -ne 0 ] && grep -q "^ISO FAIL: always-on flop\|^ISO FAIL: outp
 fi
 echo "isolation open: $(grep -c '^ISO FAIL' "$WORK/open.log") failure lines, exit $open_status"
 
-if [ $normal_pass -eq 1 ] && [ $open_seen -eq 1 ]; then
-  echo "$CHECK: PASS"
-  exit 0
-fi
-[ $normal_pass -eq 1 ] || echo "$CHECK: FAIL, unknowns got through the isolation (exit $normal_status, log in $WORK/normal.log)"
-[ $open_seen -eq 1 ] || echo "$CHECK: FAIL, open isolation went unseen (log in $WORK/open.log)"
-exit 1
+finish $normal_pass $open_seen \
+  "unknowns got through the isolation (exit $normal_status, log in $WORK/normal.log)" \
+  "open isolation went unseen (log in $WORK/open.log)"

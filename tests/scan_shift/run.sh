@@ -13,21 +13,9 @@
 
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root" || exit 1
-
 CHECK=scan_shift
-WORK=build/scan_shift
-
-if [ -z "${SIMULATION:-}" ]; then
-  echo "$CHECK: SIMULATION is not set; run through make" >&2
-  exit 2
-fi
-if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
-  echo "$CHECK: PDK_ROOT does not hold ihp-sg13g2" >&2
-  exit 2
-fi
-mkdir -p "$WORK"
+# shellcheck source=tests/common/setup.sh
+source "$(dirname "$0")/../common/setup.sh"
 
 # shellcheck source=tests/final_netlists.sh
 source tests/final_netlists.sh
@@ -55,15 +43,14 @@ fi
   echo "\`define OFF_OK_Q dut.$off_ok_flop .Q"
 } > "$WORK/scan_chains.svh"
 
-{ cat "$WORK/netlists.f"; echo "+incdir+$WORK"; echo "tests/scan_shift/tb_scan_shift.sv"; } > "$WORK/normal.f"
-{ cat "$WORK/netlists.f"; echo "+incdir+$WORK"; echo "+define+SCAN_TEST_MODE_LOW"; echo "tests/scan_shift/tb_scan_shift.sv"; } > "$WORK/mode_low.f"
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "+incdir+$WORK"; echo "tests/scan_shift/tb_scan_shift.sv"; } > "$WORK/normal.f"
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "+incdir+$WORK"; echo "+define+SCAN_TEST_MODE_LOW"; echo "tests/scan_shift/tb_scan_shift.sv"; } > "$WORK/mode_low.f"
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-timeout 1800 $SIMULATION -f "$WORK/normal.f" --top tb_scan_shift \
-  > "$WORK/normal.log" 2>&1
+simulate normal tb_scan_shift 1800
 normal_status=$?
 grep "^SCAN\|^FIGURE" "$WORK/normal.log"
 normal_pass=0
@@ -72,8 +59,7 @@ if [ $normal_status -eq 0 ] && grep -q "^SCAN PASS" "$WORK/normal.log"; then
 fi
 
 # Shift with test_mode 0: the check has to fail
-timeout 1800 $SIMULATION -f "$WORK/mode_low.f" --top tb_scan_shift \
-  > "$WORK/mode_low.log" 2>&1
+simulate mode_low tb_scan_shift 1800
 low_status=$?
 low_seen=0
 if [ $low_status -ne 0 ] && grep -q "^SCAN FAIL: .* wrong bits" "$WORK/mode_low.log" \
@@ -83,10 +69,6 @@ fi
 echo "test_mode low: $(grep -c '^SCAN FAIL' "$WORK/mode_low.log") failure lines, exit $low_status"
 grep "^SCAN power-good high chain [4-7]" "$WORK/mode_low.log"
 
-if [ $normal_pass -eq 1 ] && [ $low_seen -eq 1 ]; then
-  echo "$CHECK: PASS"
-  exit 0
-fi
-[ $normal_pass -eq 1 ] || echo "$CHECK: FAIL, the chains did not shift (exit $normal_status, log in $WORK/normal.log)"
-[ $low_seen -eq 1 ] || echo "$CHECK: FAIL, a shift with test_mode 0 went unseen (log in $WORK/mode_low.log)"
-exit 1
+finish $normal_pass $low_seen \
+  "the chains did not shift (exit $normal_status, log in $WORK/normal.log)" \
+  "a shift with test_mode 0 went unseen (log in $WORK/mode_low.log)"

@@ -23,58 +23,7 @@ module tb_scan_shift;
   // Design
   // --------------------------------------------------------------------------
 
-  logic        clk           = 1'b0;
-  logic        apb_pclk      = 1'b0;
-  logic        rst_n         = 1'b0;
-  logic        apb_presetn   = 1'b0;
-  logic        test_scan_en  = 1'b0;
-  logic [7:0]  test_scan_in  = '0;
-  logic        rail_pwr_good = 1'b1;
-
-  logic [11:0] out_i;
-  logic [11:0] out_q;
-  logic        out_valid;
-  logic        out_strobe;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  test_scan_out;
-  logic        test_bist_done;
-  logic        test_bist_fail;
-  logic        rail_off_ok;
-  logic        rail_lock;
-
-  hilsar_acq dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .in_i            (12'h0),
-    .in_q            (12'h0),
-    .in_valid        (1'b0),
-    .out_i           (out_i),
-    .out_q           (out_q),
-    .out_valid       (out_valid),
-    .out_strobe      (out_strobe),
-    .apb_pclk        (apb_pclk),
-    .apb_presetn     (apb_presetn),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
-    .apb_pwrite      (1'b0),
-    .apb_paddr       (12'h0),
-    .apb_pwdata      (32'h0),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .test_mode       (TEST_MODE),
-    .test_scan_en    (test_scan_en),
-    .test_scan_in    (test_scan_in),
-    .test_scan_out   (test_scan_out),
-    .test_bist_start (1'b0),
-    .test_bist_done  (test_bist_done),
-    .test_bist_fail  (test_bist_fail),
-    .rail_pwr_good   (rail_pwr_good),
-    .rail_off_ok     (rail_off_ok),
-    .rail_lock       (rail_lock)
-  );
+  `include "dut.svh"
 
   // Both clocks at the shift period, in phase
   always #SHIFT_HALF clk = ~clk;
@@ -115,30 +64,23 @@ module tb_scan_shift;
   // --------------------------------------------------------------------------
 
   // A_MEN and A_BIST_MEN of all ten macros, which test_mode holds at 0
-  wire [9:0] memory_enables = {
-    dut.\u_coef_bank.g_bank[0].u_sram.u_macro .A_MEN,
-    dut.\u_coef_bank.g_bank[1].u_sram.u_macro .A_MEN,
-    dut.u_sweep.\g_lane[0].u_lane.u_sram.u_macro .A_MEN,
-    dut.u_sweep.\g_lane[1].u_lane.u_sram.u_macro .A_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[0].u_sram.u_macro .A_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[1].u_sram.u_macro .A_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[2].u_sram.u_macro .A_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[3].u_sram.u_macro .A_MEN,
-    dut.u_sweep.\u_rec_lo.u_macro .A_MEN,
-    dut.u_sweep.\u_rec_hi.u_macro .A_MEN
-  };
-  wire [9:0] bist_enables = {
-    dut.\u_coef_bank.g_bank[0].u_sram.u_macro .A_BIST_MEN,
-    dut.\u_coef_bank.g_bank[1].u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\g_lane[0].u_lane.u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\g_lane[1].u_lane.u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[0].u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[1].u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[2].u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_snapshot.g_snap[3].u_sram.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_rec_lo.u_macro .A_BIST_MEN,
-    dut.u_sweep.\u_rec_hi.u_macro .A_BIST_MEN
-  };
+`define ALL_MACROS(pin) { \
+    dut.\u_coef_bank.g_bank[0].u_sram.u_macro .pin, \
+    dut.\u_coef_bank.g_bank[1].u_sram.u_macro .pin, \
+    dut.u_sweep.\g_lane[0].u_lane.u_sram.u_macro .pin, \
+    dut.u_sweep.\g_lane[1].u_lane.u_sram.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[0].u_sram.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[1].u_sram.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[2].u_sram.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[3].u_sram.u_macro .pin, \
+    dut.u_sweep.\u_rec_lo.u_macro .pin, \
+    dut.u_sweep.\u_rec_hi.u_macro .pin \
+  }
+
+  wire [9:0] memory_enables = `ALL_MACROS(A_MEN);
+  wire [9:0] bist_enables   = `ALL_MACROS(A_BIST_MEN);
+
+`undef ALL_MACROS
 
   int enable_events = 0;
 

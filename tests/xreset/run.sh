@@ -9,41 +9,24 @@
 
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root" || exit 1
-
-if [ -z "${SIMULATION:-}" ]; then
-  echo "xreset: SIMULATION is not set; run through make" >&2
-  exit 2
-fi
-if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
-  echo "xreset: PDK_ROOT does not hold ihp-sg13g2" >&2
-  exit 2
-fi
-
-work=build/xreset
-mkdir -p "$work"
+CHECK=xreset
+# shellcheck source=tests/common/setup.sh
+source "$(dirname "$0")/../common/setup.sh"
 
 # File list: kit models, then the RTL, then the testbench
-models=$PDK_ROOT/ihp-sg13g2/libs.ref
 {
-  echo "+define+FUNCTIONAL"
-  echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  for macro in 256x64 256x48 256x32; do
-    echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
-  done
-  echo "$models/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "-v $models/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  sed -e 's|//.*||' -e '/^[[:space:]]*$/d' rtl/files.f
+  kit_models
+  echo "+incdir+tests/common"
+  rtl_sources
   echo "tests/xreset/tb_xreset.sv"
-} > "$work/files.f"
+} > "$WORK/files.f"
 
-timeout 600 $SIMULATION -f "$work/files.f" --top tb_xreset > "$work/sim.log" 2>&1
+timeout 600 $SIMULATION -f "$WORK/files.f" --top tb_xreset > "$WORK/sim.log" 2>&1
 status=$?
-grep "XRESET" "$work/sim.log"
+grep "XRESET" "$WORK/sim.log"
 
-if [ $status -ne 0 ] || ! grep -q "^XRESET PASS" "$work/sim.log"; then
-  echo "xreset: FAIL (exit $status, log in $work/sim.log)"
+if [ $status -ne 0 ] || ! grep -q "^XRESET PASS" "$WORK/sim.log"; then
+  echo "$CHECK: FAIL (exit $status, log in $WORK/sim.log)"
   exit 1
 fi
-echo "xreset: PASS"
+echo "$CHECK: PASS"
