@@ -94,6 +94,41 @@ proc worst_crossing {corner side direction} {
         [get_full_name [get_property $worst endpoint]]]
 }
 
+# Clock pins of registers and SRAMs on one clock, by level and kind, and
+# all of them as the flat group
+proc clock_groups {clock} {
+    global instance
+    set groups {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        set level [expr {[string match $instance/* [get_full_name $pin]] ? "partition" : "top"}]
+        set kind  [expr {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flops"}]
+        dict lappend groups ${level}_$kind $pin
+        dict lappend groups flat_$kind $pin
+    }
+    return $groups
+}
+
+# Count, earliest, mean and latest clock arrival over a group of pins
+proc arrival_spread {pins property} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        return "0 none none none"
+    }
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [format "%d %.3f %.3f %.3f" [llength $values] [lindex $sorted 0] \
+        [expr {$sum / [llength $values]}] [lindex $sorted end]]
+}
+
 proc time_mode {mode} {
     global top partition instance flat_dir spef_corners
 
@@ -161,6 +196,18 @@ proc time_mode {mode} {
                 -through [get_pins $instance/*] > $flat_dir/${mode}_${corner}_${check}_boundary.rpt
         }
     }
+
+    # Clock arrivals, the late ones of the slow corner and the early ones of
+    # the fast corner, from the functional mode alone
+    if {$mode eq "func"} {
+        foreach clock {clk apb_pclk} {
+            foreach {group pins} [clock_groups $clock] {
+                foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+                    puts $section "clock $clock $group $corner [arrival_spread $pins $property]"
+                }
+            }
+        }
+    }
     puts $section "end"
     close $section
     file rename -force $flat_dir/$mode.txt.new $flat_dir/$mode.txt
@@ -207,6 +254,7 @@ foreach mode $modes {
 set faults {}
 set figures {}
 set crossings {}
+set clocks {}
 foreach mode $modes {
     set path $flat_dir/$mode.txt
     if {![file exists $path]} {
@@ -229,6 +277,9 @@ foreach mode $modes {
             }
             into - out_of {
                 dict set found $key/[lindex $line 1]/[lindex $line 2] [lrange $line 3 end]
+            }
+            clock {
+                dict set clocks [join [lrange $line 1 3] /] [lrange $line 4 end]
             }
             unannotated {
                 if {[lindex $line 1] != 0} {
@@ -304,6 +355,31 @@ puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s" mode corner check across 
 foreach row $crossings {
     lassign $row mode corner check direction slack start end
     puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s -> %s" $mode $corner $check [string map {_ " "} $direction] $slack $start $end]
+}
+puts $summary ""
+puts $summary "Clock arrival at clock pins in func (ns), late at slow and early at fast"
+puts $summary [format "  %-9s %-16s %-6s %6s %7s %7s %7s %7s" clock group corner pins earliest mean latest skew]
+foreach {clock groups} {clk {top_flops partition_flops flat_flops top_sram partition_sram flat_sram} apb_pclk {top_flops flat_flops}} {
+    foreach group $groups {
+        foreach corner {slow fast} {
+            set key $clock/$group/$corner
+            if {![dict exists $clocks $key] || [lindex [dict get $clocks $key] 0] == 0} {
+                lappend faults "func $corner: no clock arrival at $group on $clock"
+                continue
+            }
+            lassign [dict get $clocks $key] count earliest mean latest
+            puts $summary [format "  %-9s %-16s %-6s %6d %7.3f %7.3f %7.3f %7.3f" \
+                $clock $group $corner $count $earliest $mean $latest [expr {$latest - $earliest}]]
+        }
+    }
+}
+foreach level {top partition} {
+    foreach corner {slow fast} {
+        if {[dict exists $clocks clk/${level}_flops/$corner] && [dict exists $clocks clk/${level}_sram/$corner]} {
+            set lead [expr {[lindex [dict get $clocks clk/${level}_flops/$corner] 2] - [lindex [dict get $clocks clk/${level}_sram/$corner] 2]}]
+            puts $summary [format "  SRAM clock lead over the mean flop, %-9s %-4s %7.3f" $level $corner $lead]
+        }
+    }
 }
 puts $summary ""
 if {[llength $faults]} {
