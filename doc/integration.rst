@@ -97,8 +97,8 @@ only once VDD_SW is within its limits. ``rail_off_ok`` is held low while
 
 ``clk`` (140 MHz) and ``apb_pclk`` (50 MHz) are asynchronous. Port budgets
 are 2.9 ns on the west and east edges and 10 ns on APB, counted from the mean
-clock arrival at the port registers, which lies about 2.4 ns after ``clk``
-at the slow corner in the routed top. The chip's clock tree should balance
+clock arrival at the port registers, which lies about 2.6 ns after ``clk``
+at the slow corner in the routed top (run 11). The chip's clock tree should balance
 to that insertion delay. Samples enter on the west edge and symbols leave on
 the east edge at the height of the always-on band. All other ports are on
 the north edge, east of coefficient bank B.

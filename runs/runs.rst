@@ -152,3 +152,13 @@ ones.
      - 0 (deck)
      - 55.9%
      - 10_partition_final_signoff.rst
+   * - 11
+     - ``hilsar_acq``, rail fix, whole sign-off
+     - sign-off, open on levels
+     - +0.810
+     - 0
+     - +0.095
+     - 0
+     - 0 (deck)
+     - 54.9%
+     - 11_top_final_signoff.rst
