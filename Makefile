@@ -160,10 +160,12 @@ $(BUILD)/acq_sweep/stamps/equivalence: $(BUILD)/acq_sweep/3_place.odb FORCE
 $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalence
 	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
 
-# The lock, the benches, their coverage and their mutant scores
-test-function:
-	signoff run signoff/acq_sweep.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/acq_sweep_bench
-	signoff run signoff/hilsar_acq.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/hilsar_acq_bench
+# The lock, the benches, their coverage and their mutant scores, a level
+# a target so that make -j runs them side by side
+test-function: $(addprefix test-function-,$(LEVELS))
+
+$(addprefix test-function-,$(LEVELS)): test-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/$*_bench
 
 test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
 
@@ -236,5 +238,5 @@ signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-fu
 # The landing checks, which CI runs
 test: test-function test-equivalence test-early test-floorplan test-iso test-xreset
 
-.PHONY: test test-function test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
+.PHONY: test test-function $(addprefix test-function-,$(LEVELS)) test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
         test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
