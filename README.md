@@ -123,6 +123,12 @@ versions are listed in `tools/README.rst`.
 | `make views` | the abstract and timing views of both levels |
 | `make signoff` | every level to GDS, the whole sign-off of each and the project's own checks |
 
+`.ci/run` installs what is missing and runs `make -j 3 test`: the lock,
+bench, coverage and mutant checks of both levels, equivalence of the
+partition's placed netlist, the early constraint checks, the partition's
+floorplan and the isolation and reset checks. It passed in a clean clone
+with an empty HOME in 12.9 minutes at commit 20e5c43.
+
 `build/` is a link to a folder outside the checkout; a fresh clone creates
 it as a plain folder.
 
