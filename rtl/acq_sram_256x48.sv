@@ -185,15 +185,17 @@ module acq_sram_256x48 #(
 
   // The macro needs an idle cycle on each side of a change of A_BIST_EN.
   // The check starts from the enable at the wrapper's input, so that a
-  // stopped clock or a reset between two edges cannot trip it.
+  // stopped clock or a reset between two edges cannot trip it. The sampled
+  // reset skips the edge that applies the reset after power-up, whose
+  // sampled values are still those of the unpowered domain.
   a_bist_en_idle_before : assert property (
     @(posedge clk) disable iff (!rst_n || test_mode)
-    (bist_en != bist_en_q) |-> (macro_operation == 1'b0)
+    (rst_n && bist_en != bist_en_q) |-> (macro_operation == 1'b0)
   );
 
   a_bist_en_idle_after : assert property (
     @(posedge clk) disable iff (!rst_n || test_mode)
-    (bist_en != bist_en_q) |=> (macro_operation == 1'b0)
+    (rst_n && bist_en != bist_en_q) |=> (macro_operation == 1'b0)
   );
 
 endmodule
