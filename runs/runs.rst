@@ -162,3 +162,23 @@ ones.
      - 0 (deck)
      - 54.9%
      - 11_top_final_signoff.rst
+   * - 12
+     - ``acq_sweep``, assertion change, whole sign-off again
+     - sign-off, open on mutants
+     - +0.420
+     - 0
+     - +0.075
+     - 2 edges
+     - 0 (deck)
+     - 55.9%
+     - 12_assertion_reruns.rst
+   * - 13
+     - ``hilsar_acq``, assertion change, whole sign-off again
+     - sign-off, open on levels
+     - +0.810
+     - 0
+     - +0.095
+     - 0
+     - 0 (deck)
+     - 54.9%
+     - 12_assertion_reruns.rst

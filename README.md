@@ -18,7 +18,7 @@ north edge. `runs/acq_sweep_routed.png` shows the routed partition.
 
 **Status: not signed off, SIGNOFF OPEN on both levels.** Both levels are
 routed, have GDS and have had a whole sign-off run on their final layouts
-(runs 10 and 11). Every check passes, DRC and LVS among them, except the
+(runs 12 and 13). Every check passes, DRC and LVS among them, except the
 partition's mutant score (24 of 30 caught, 26 needed), and the top's
 `levels` check, which waits for a partition run that passes. Both items
 stand in `signoff/pending` with their reasons. The RTL is frozen at commit
@@ -27,31 +27,32 @@ stand in `signoff/pending` with their reasons. The RTL is frozen at commit
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result, with the run that measured it. Runs 10 and 11 are the whole
+result, with the run that measured it. Runs 12 and 13 are the whole
 sign-off runs of the partition and the top, made from the RTL, benches and
-layout scripts of commit 4f94da4 (records in `runs/`).
+layout scripts of commit 080f363 (records in `runs/`). They repeat runs 10
+and 11 on the same layouts, with equal figures, after an assertion change.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Live latency, closing sample to output | 14 cycles | 10 cycles | bench `test=workload`, runs 10 and 11 |
-| Live latency with VDD_SW off | equal | 10 cycles, equal | bench `test=rail_off_live`, run 11 |
+| Live latency, closing sample to output | 14 cycles | 10 cycles | bench `test=workload`, runs 12 and 13 |
+| Live latency with VDD_SW off | equal | 10 cycles, equal | bench `test=rail_off_live`, run 13 |
 | Timing loop, error to NCO | 18 cycles | 13 cycles | bench `test=workload` (matches the model at 13, not at 12 or 14) |
-| Replay period | 8,300 cycles | 8,216 cycles | bench `test=workload`, run 11 |
+| Replay period | 8,300 cycles | 8,216 cycles | bench `test=workload`, run 13 |
 | Placed setup within 5% of the period | -0.36 ns | -0.143 ns (`acq_sweep`), +0.371 ns (`hilsar_acq`) | runs 01 and 04 |
 | Utilization at placement | 52% +/- 3 | 53.5% (`hilsar_acq`), 54.8% (`acq_sweep`) | `make test-floorplan-top`, `make test-floorplan` |
-| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | whole sign-off, run 10 |
-| Hold, `acq_sweep` | 0 ns | +0.075 ns | whole sign-off, run 10 |
-| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.810 ns | whole sign-off, run 11 |
-| Hold, `hilsar_acq` | 0 ns | +0.095 ns | whole sign-off, run 11 |
-| Flat setup and hold of both levels, every mode | 0 ns | setup +0.214 ns, hold +0.051 ns | `make test-flat` on the parasitics of runs 10 and 11 |
-| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.127 ns (top), 0.184 ns (partition), 0.293 ns flat; mean insertion 2.72 ns (top) and 2.57 ns (partition); SRAM clocks 0.51 and 0.49 ns ahead | `make test-flat`, run 11 |
-| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.077% (VDD_AO), 0.012% (VDD_SW) | whole sign-off, run 11 |
-| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.041% (VSS), 0.024% (VDD_SW) | whole sign-off, run 10 |
-| Power at the workload, typical corner | none given | 39.04 mW, 16.35 mW of it in the partition | whole sign-off, run 11 |
-| DRC and LVS, both levels | clean | clean | whole sign-off, runs 10 and 11 |
-| Coverage, lines and branches | 90% | lines 97.8%, branches 96.3% (top); 99.0% and 96.8% (partition) | whole sign-off, runs 10 and 11 |
-| Mutants caught, all and control | 85%, 70% | 80% and 90% (`acq_sweep`, open), 87% and 75% (`hilsar_acq`) | whole sign-off, runs 10 and 11 |
-| Bench from three random starts and from all ones, both netlists | pass | pass | gatesim, runs 10 and 11 |
+| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | whole sign-off, run 12 |
+| Hold, `acq_sweep` | 0 ns | +0.075 ns | whole sign-off, run 12 |
+| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.810 ns | whole sign-off, run 13 |
+| Hold, `hilsar_acq` | 0 ns | +0.095 ns | whole sign-off, run 13 |
+| Flat setup and hold of both levels, every mode | 0 ns | setup +0.214 ns, hold +0.051 ns | `make test-flat` on the parasitics of runs 12 and 13 |
+| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.127 ns (top), 0.184 ns (partition), 0.293 ns flat; mean insertion 2.72 ns (top) and 2.57 ns (partition); SRAM clocks 0.51 and 0.49 ns ahead | `make test-flat`, run 13 |
+| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.077% (VDD_AO), 0.012% (VDD_SW) | whole sign-off, run 13 |
+| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.041% (VSS), 0.024% (VDD_SW) | whole sign-off, run 12 |
+| Power at the workload, typical corner | none given | 39.04 mW, 16.35 mW of it in the partition | whole sign-off, run 13 |
+| DRC and LVS, both levels | clean | clean | whole sign-off, runs 12 and 13 |
+| Coverage, lines and branches | 90% | lines 97.8%, branches 96.3% (top); 99.0% and 96.8% (partition) | whole sign-off, runs 12 and 13 |
+| Mutants caught, all and control | 85%, 70% | 80% and 90% (`acq_sweep`, open), 87% and 75% (`hilsar_acq`) | whole sign-off, runs 12 and 13 |
+| Bench from three random starts and from all ones, both netlists | pass | pass | gatesim, runs 12 and 13 |
 | Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists (2,841 flops, 94 output bits) | `make test-iso`, `make test-iso-netlist` |
 | No control output unknown after reset | none | none in 420 samples (RTL) | `make test-xreset` |
 | Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults at COEF A 101 and SNAP 0 100 reported with their own macro and address | `make test-bist-netlist` |
@@ -64,22 +65,26 @@ Closed:
 - The specification, the bit-accurate reference model and the full RTL of
   both levels, two lanes, 60,392 cells at first synthesis. The RTL is
   frozen at commit 4a16d95; a later RTL change needs a reason from a
-  report, a review or a failing test.
+  report, a review or a failing test. One followed: commit 080f363 changed
+  only the SRAM wrappers' BIST-enable assertions, which had fired at the
+  reset-applying edge in RTL runs from random starts, and left both
+  netlists unchanged.
 - The self-checking testbench: ten runs at the top and five at the
   partition pass in Verilator and in the four-state simulator, and on the
   synthesized and final netlists from random starts. Coverage passes and
   runs in CI. Mutants pass at the top.
 - Constraints for every mode, both levels placed within 5% of the period,
   with clock trees, routed with no router violation, and with GDS.
-- Whole sign-off runs of both levels on their final layouts (runs 10 and
-  11): setup, hold, electrical, clocks, power, IR, DRC, LVS, equivalence
+- Whole sign-off runs of both levels on their final layouts (runs 12 and
+  13): setup, hold, electrical, clocks, power, IR, DRC, LVS, equivalence
   and crossings all pass.
 - The project's own checks on the final netlists: scan shift through all
   eight chains, March C- on all ten macros with planted faults, the
   isolation check with VDD_SW off, flat timing across both levels, the
   floorplan and scan targets, and the kit SRAMs in the merged GDS. On the
-  RTL: the isolation and four-state reset checks and the 255- and
-  256-hypothesis sweeps.
+  RTL: the isolation and four-state reset checks, the 255- and
+  256-hypothesis sweeps, and all ten bench runs from random starts with no
+  assertion fired (30 of 30, record of runs 12 and 13).
 - Hand-off views of both levels: LEF and one Liberty file a corner
   (`doc/integration.rst`).
 - A power-up fault that the top's gatesim found from random starts (run
