@@ -132,7 +132,7 @@ versions are listed in `tools/README.rst`.
 bench, coverage and mutant checks of both levels, equivalence of the
 partition's placed netlist, the early constraint checks, the partition's
 floorplan and the isolation and reset checks. It passed in a clean clone
-with an empty HOME in 12.9 minutes at commit 20e5c43.
+with an empty HOME in 15.1 minutes at commit 89c9785.
 
 `build/` is a link to a folder outside the checkout; a fresh clone creates
 it as a plain folder.
