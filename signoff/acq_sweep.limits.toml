@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Twice the partition's own estimate of 17,500 cells
+# Twice the plan's estimate of 17,500 cells for the partition. The first
+# synthesis gave 33,709.
 cells = 35000
 
 # ----------------------------------------------------------------------------
@@ -40,3 +41,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Outline of the frozen floorplan: the full core width of 2,547.36 um and
+# the partition's share of the area at 52 % utilization, 824.04 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2100000

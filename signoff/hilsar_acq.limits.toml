@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Twice the top level's own estimate of 13,500 cells
+# Twice the plan's estimate of 13,500 cells for the top level alone. The
+# first synthesis gave 26,683 with the partition as a separate level.
 cells = 27000
 
 # ----------------------------------------------------------------------------
@@ -116,3 +117,10 @@ max    = 14
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 18
+
+# Die of the frozen outline: the first synthesis's cell area, every flop at
+# its scan flop's area, and the ten SRAMs at 52 % utilization, a core of
+# 2,547.36 x 1,270.08 um in a die of 2,567.52 x 1,292.76 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3320000
