@@ -5,9 +5,7 @@
     "rtl/acq_clock_gate.sv",
     "rtl/acq_sync2.sv",
     "rtl/acq_reset_sync.sv",
-    "rtl/acq_sram_256x64.sv",
-    "rtl/acq_sram_256x48.sv",
-    "rtl/acq_sram_256x32.sv",
+    "rtl/acq_sram.sv",
     "rtl/acq_live_in.sv",
     "rtl/acq_coef_bank.sv",
     "rtl/acq_farrow.sv",

@@ -3,9 +3,7 @@
   "files": [
     "rtl/acq_pkg.sv",
     "rtl/acq_clock_gate.sv",
-    "rtl/acq_sram_256x64.sv",
-    "rtl/acq_sram_256x48.sv",
-    "rtl/acq_sram_256x32.sv",
+    "rtl/acq_sram.sv",
     "rtl/acq_farrow.sv",
     "rtl/acq_timing_nco.sv",
     "rtl/acq_gardner.sv",

@@ -243,7 +243,8 @@ hypotheses, the score and the seed load is given in Section 5.
 6 Memories
 ==========
 
-Each SRAM is a kit macro with a BIST port, behind a wrapper of its own type.
+Each SRAM is a kit macro with a BIST port, behind one wrapper whose width
+selects the macro.
 The instances are listed below. The macro index is the one that software and
 BIST use.
 

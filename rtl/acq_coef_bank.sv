@@ -171,7 +171,8 @@ module acq_coef_bank
     assign ren[bank]  = interp_hit | (load_hit & ~op_write);
     assign addr[bank] = interp_hit ? coef_addr : op_addr;
 
-    acq_sram_256x64 #(
+    acq_sram #(
+      .WIDTH            (64),
       .EXTRA_FAIL_DELAY (EXTRA_FAIL_DELAY)
     ) u_sram (
       .clk       (clk),

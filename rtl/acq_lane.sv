@@ -324,7 +324,9 @@ module acq_lane
   assign macro_ren  = (farrow_ren & run) | access_ren;
   assign macro_addr = access_men ? access_addr : farrow_addr;
 
-  acq_sram_256x64 u_sram (
+  acq_sram #(
+    .WIDTH (64)
+  ) u_sram (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -198,7 +198,9 @@ module acq_snapshot
   // --------------------------------------------------------------------------
 
   for (genvar snap = 0; snap < SNAP_MACROS; snap++) begin : g_snap
-    acq_sram_256x48 u_sram (
+    acq_sram #(
+      .WIDTH (48)
+    ) u_sram (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),

@@ -302,7 +302,9 @@ module acq_sweep
   // Record SRAMs
   // --------------------------------------------------------------------------
 
-  acq_sram_256x32 u_rec_lo (
+  acq_sram #(
+    .WIDTH (32)
+  ) u_rec_lo (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
@@ -323,7 +325,9 @@ module acq_sweep
     .bist_fail (macro_fail[BIT_REC_LO])
   );
 
-  acq_sram_256x32 u_rec_hi (
+  acq_sram #(
+    .WIDTH (32)
+  ) u_rec_hi (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -5,9 +5,9 @@
 `timescale 1ns/1ps
 
 // Behavioural arrays of the two macros that take planted faults
-`define COEF_A_MODEL dut.\u_coef_bank.g_bank[0].u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist
-`define COEF_B_MODEL dut.\u_coef_bank.g_bank[1].u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist
-`define SNAP_0_MODEL dut.u_sweep.\u_snapshot.g_snap[0].u_sram.u_macro .i_SRAM_1P_behavioral_bm_bist
+`define COEF_A_MODEL dut.\u_coef_bank.g_bank[0].u_sram.g_macro.u_macro .i_SRAM_1P_behavioral_bm_bist
+`define COEF_B_MODEL dut.\u_coef_bank.g_bank[1].u_sram.g_macro.u_macro .i_SRAM_1P_behavioral_bm_bist
+`define SNAP_0_MODEL dut.u_sweep.\u_snapshot.g_snap[0].u_sram.g_macro.u_macro .i_SRAM_1P_behavioral_bm_bist
 
 module tb_bist_netlist;
 

@@ -65,16 +65,16 @@ module tb_scan_shift;
 
   // A_MEN and A_BIST_MEN of all ten macros, which test_mode holds at 0
 `define ALL_MACROS(pin) { \
-    dut.\u_coef_bank.g_bank[0].u_sram.u_macro .pin, \
-    dut.\u_coef_bank.g_bank[1].u_sram.u_macro .pin, \
-    dut.u_sweep.\g_lane[0].u_lane.u_sram.u_macro .pin, \
-    dut.u_sweep.\g_lane[1].u_lane.u_sram.u_macro .pin, \
-    dut.u_sweep.\u_snapshot.g_snap[0].u_sram.u_macro .pin, \
-    dut.u_sweep.\u_snapshot.g_snap[1].u_sram.u_macro .pin, \
-    dut.u_sweep.\u_snapshot.g_snap[2].u_sram.u_macro .pin, \
-    dut.u_sweep.\u_snapshot.g_snap[3].u_sram.u_macro .pin, \
-    dut.u_sweep.\u_rec_lo.u_macro .pin, \
-    dut.u_sweep.\u_rec_hi.u_macro .pin \
+    dut.\u_coef_bank.g_bank[0].u_sram.g_macro.u_macro .pin, \
+    dut.\u_coef_bank.g_bank[1].u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\g_lane[0].u_lane.u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\g_lane[1].u_lane.u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[0].u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[1].u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[2].u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_snapshot.g_snap[3].u_sram.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_rec_lo.g_macro.u_macro .pin, \
+    dut.u_sweep.\u_rec_hi.g_macro.u_macro .pin \
   }
 
   wire [9:0] memory_enables = `ALL_MACROS(A_MEN);

@@ -1,33 +1,32 @@
 // ============================================================================
-// acq_sram_256x48.sv  Wrapper of the 256x48 SRAM macro
+// acq_sram.sv  Wrapper of a 256-word SRAM macro
 // ============================================================================
 
-module acq_sram_256x48 #(
+module acq_sram #(
+  parameter int WIDTH            = 64,
   parameter int EXTRA_FAIL_DELAY = 0
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             scan_en,
 
-  input  logic        men,
-  input  logic        wen,
-  input  logic        ren,
-  input  logic [7:0]  addr,
-  input  logic [47:0] din,
-  output logic [47:0] rdata,
+  input  logic             men,
+  input  logic             wen,
+  input  logic             ren,
+  input  logic [7:0]       addr,
+  input  logic [WIDTH-1:0] din,
+  output logic [WIDTH-1:0] rdata,
 
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [7:0]  bist_addr,
-  input  logic        bist_data,
-  input  logic        bist_cmp,
-  output logic        bist_fail
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [7:0]       bist_addr,
+  input  logic             bist_data,
+  input  logic             bist_cmp,
+  output logic             bist_fail
 );
-
-  localparam int WIDTH = 48;
 
   // --------------------------------------------------------------------------
   // BIST command register
@@ -84,25 +83,70 @@ module acq_sram_256x48 #(
 
   logic [WIDTH-1:0] macro_dout;
 
-  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
-    .A_CLK       (clk),
-    .A_MEN       (macro_men),
-    .A_WEN       (wen),
-    .A_REN       (ren),
-    .A_ADDR      (addr),
-    .A_DIN       (din),
-    .A_DLY       (1'b1),
-    .A_DOUT      (macro_dout),
-    .A_BM        ({WIDTH{1'b1}}),
-    .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en_q),
-    .A_BIST_MEN  (macro_bist_men),
-    .A_BIST_WEN  (bist_wen_q),
-    .A_BIST_REN  (bist_ren_q),
-    .A_BIST_ADDR (bist_addr_q),
-    .A_BIST_DIN  ({WIDTH{bist_data_q}}),
-    .A_BIST_BM   ({WIDTH{1'b1}})
-  );
+  // The width selects the kit's macro.
+  if (WIDTH == 64) begin : g_macro
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_en_q),
+      .A_BIST_MEN  (macro_bist_men),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else if (WIDTH == 48) begin : g_macro
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_en_q),
+      .A_BIST_MEN  (macro_bist_men),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else if (WIDTH == 32) begin : g_macro
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (wen),
+      .A_REN       (ren),
+      .A_ADDR      (addr),
+      .A_DIN       (din),
+      .A_DLY       (1'b1),
+      .A_DOUT      (macro_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (bist_en_q),
+      .A_BIST_MEN  (macro_bist_men),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({WIDTH{bist_data_q}}),
+      .A_BIST_BM   ({WIDTH{1'b1}})
+    );
+  end else begin : g_macro
+    $error("acq_sram: no macro of width %0d", WIDTH);
+  end
 
   // --------------------------------------------------------------------------
   // Read register
