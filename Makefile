@@ -240,3 +240,39 @@ test: test-function test-equivalence test-early test-floorplan test-iso test-xre
 
 .PHONY: test test-function $(addprefix test-function-,$(LEVELS)) test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
         test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Timing views of the top against its flat layout
+# ----------------------------------------------------------------------------
+
+# The top's port arcs are timed flat at each corner, on the parasitics that
+# the views were written with and on the sign-off's, and compared with its
+# Liberty views. Two planted faults must fail where the views pass on their
+# own parasitics: one setup arc 0.1 ns later, and the slow view given as the
+# fast one.
+VIEWS_CHECK := $(BUILD)/views_check
+TOP_VIEWS   := $(BUILD)/hilsar_acq/views
+
+test-views:
+	@mkdir -p $(VIEWS_CHECK)
+	for parasitics in views signoff; do \
+	    for corner in slow typ fast; do \
+	        VIEW_CORNER=$$corner VIEW_PARASITICS=$$parasitics $(LAYOUT) flow/view_arcs.tcl \
+	            > $(VIEWS_CHECK)/arcs_$${corner}_$$parasitics.log 2>&1 \
+	            || { tail -20 $(VIEWS_CHECK)/arcs_$${corner}_$$parasitics.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit > $(VIEWS_CHECK)/views_kit.txt; \
+	    status=$$?; tail -1 $(VIEWS_CHECK)/views_kit.txt; exit $$status
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) \
+	    --shift $(TOP_VIEWS)/hilsar_acq_slow.lib in_valid $(VIEWS_CHECK)/shifted_slow.lib
+	! $(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit \
+	    --view slow=$(VIEWS_CHECK)/shifted_slow.lib > $(VIEWS_CHECK)/planted_shift.txt
+	grep -m 2 "^MISS  slow: setup of in_valid" $(VIEWS_CHECK)/planted_shift.txt
+	! $(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit \
+	    --view fast=$(TOP_VIEWS)/hilsar_acq_slow.lib > $(VIEWS_CHECK)/planted_swap.txt
+	grep -m 2 "^MISS  fast: " $(VIEWS_CHECK)/planted_swap.txt
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs signoff_kit | tee $(VIEWS_CHECK)/signoff_kit.txt; \
+	    exit $${PIPESTATUS[0]}
+
+.PHONY: test-views
