@@ -250,6 +250,13 @@ test: test-function test-equivalence test-early test-floorplan test-iso test-xre
 # Liberty views. Two planted faults must fail where the views pass on their
 # own parasitics: one setup arc 0.1 ns later, and the slow view given as the
 # fast one.
+# The views take the sign-off's parasitics once a run holds the level's
+# layout, so they are written again when that run's parasitics change.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/stamps/views_parasitics))
+
+$(BUILD)/%/stamps/views_parasitics: FORCE
+	$(call write_stamp,/dev/null $(wildcard $(BUILD)/signoff/$*/parasitics/*.spef),$(LAYOUT))
+
 VIEWS_CHECK := $(BUILD)/views_check
 TOP_VIEWS   := $(BUILD)/hilsar_acq/views
 
