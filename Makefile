@@ -283,3 +283,22 @@ test-views:
 	    exit $${PIPESTATUS[0]}
 
 .PHONY: test-views
+
+# ----------------------------------------------------------------------------
+# Power intent on the final netlists
+# ----------------------------------------------------------------------------
+
+# The layout tool reads the UPF on both final netlists, and every name that
+# it gives must be found there. A copy with the partition's instance
+# misspelt must fail first.
+UPF_CHECK := $(BUILD)/upf_check
+
+test-upf:
+	@mkdir -p $(UPF_CHECK)
+	sed 's/-elements {u_sweep}/-elements {u_swep}/' constraints/hilsar_acq.upf > $(UPF_CHECK)/planted.upf
+	! UPF_FILE=$(UPF_CHECK)/planted.upf $(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/planted.log 2>&1
+	grep "^MISS .*u_swep" $(UPF_CHECK)/planted.log
+	$(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/check_upf.log 2>&1; status=$$?; \
+	    grep "^UPF\|^NOTE\|^MISS" $(UPF_CHECK)/check_upf.log; exit $$status
+
+.PHONY: test-upf
