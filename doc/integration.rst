@@ -1,68 +1,265 @@
-================================
+============================
 Hilsar-ACQ Integration Notes
-================================
+============================
 
-1 Hand-off Views
+1 Design
+========
+
+Hilsar-ACQ is delivered as the top level ``hilsar_acq`` on VDD_AO, which
+holds the hardened partition ``acq_sweep`` (instance ``u_sweep``) on the
+switched rail VDD_SW. Both rails are 1.2 V on a shared VSS, and the chip
+switches VDD_SW itself. ``clk`` runs at 140 MHz and ``apb_pclk`` at 50 MHz,
+asynchronous to it.
+
+The figures in these notes come from the layouts of the whole sign-off runs
+12 and 13, whose verdict is SIGNOFF OPEN (see the README), and from the
+project's own checks on those layouts. Each figure names the run or the
+make target that gave it.
+
+2 Hand-off Views
 ================
 
-Hilsar-ACQ is delivered as the top level ``hilsar_acq`` with the hardened
-partition ``acq_sweep`` inside it. ``make signoff`` builds every view below
-from a clean checkout. The views are listed below with the file that each
-build writes.
+``make handoff`` collects the views of the signed-off build into
+``build/handoff/``. Each file is held to the layout that the sign-off runs
+judged, and ``MANIFEST.tsv`` gives its SHA-256, its source and how it was
+matched. The files are listed below, with LEVEL for ``hilsar_acq`` and
+``acq_sweep``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 34 40 26
 
-   * - View
-     - File
-     - Written by
-   * - GDS of the top, the partition merged in
-     - ``build/hilsar_acq/final.gds``
-     - ``flow/gds.py``
-   * - GDS of the partition
-     - ``build/acq_sweep/final.gds``
-     - ``flow/gds.py``
-   * - Netlist and DEF of each level
-     - ``build/LEVEL/final.def``, ``final.odb``
-     - ``flow/LEVEL/eco.tcl``
-   * - Abstract and timing views of the top, one Liberty file a corner
-     - ``build/hilsar_acq/views/hilsar_acq.lef``, ``hilsar_acq_{slow,typ,fast}.lib``
+   * - File
+     - Contents
+     - Source
+   * - ``gds/LEVEL.gds``
+     - Layout of each level, the top with the partition merged in
+     - the final layout that the run read
+   * - ``netlist/LEVEL.v``
+     - Netlist for timing
+     - the sign-off's export
+   * - ``netlist/LEVEL.pg.v``
+     - Netlist with supply pins, for LVS
+     - the sign-off's export
+   * - ``lef/LEVEL.lef``
+     - Abstract
      - ``flow/views.tcl``
-   * - Abstract and timing views of the partition, one Liberty file a corner
-     - ``build/acq_sweep/views/acq_sweep.lef``, ``acq_sweep_{slow,typ,fast}.lib``
+   * - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model at each corner (Section 3)
      - ``flow/views.tcl``
-   * - Parasitics of each level and corner
-     - ``build/signoff/LEVEL/parasitics/``
-     - the sign-off run
-   * - Constraints by mode
-     - ``constraints/hilsar_acq_{func,func_swoff,bist,shift}.sdc``
-     - committed
-   * - Power intent
+   * - ``spef/LEVEL_CORNER.spef``
+     - Parasitics at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - the sign-off's extraction
+   * - ``sdc/hilsar_acq_MODE.sdc``
+     - Constraints of ``func``, ``func_swoff``, ``bist`` and ``shift``,
+       written after the clock tree with the port budgets resolved
+     - ``flow/handoff_sdc.tcl``
+   * - ``upf/hilsar_acq.upf``
+     - Power intent (Section 6)
      - ``constraints/hilsar_acq.upf``
-     - committed
+   * - ``ir/LEVEL_RAIL.voltage.csv``, ``.log``, ``ir/RAIL.txt``
+     - Static IR drop of each rail
+     - the sign-off's IR analysis
+   * - ``signoff/LEVEL_report.json``
+     - Sign-off report of each level
+     - the sign-off run
+   * - ``summary.txt``, ``MANIFEST.tsv``, ``MANIFEST.sha256``
+     - Verdicts, drops and file list
+     - ``make handoff``
 
-Each corner's Liberty file is written in a session of its own, from the
-functional constraints without their driving cells, because the chip drives
-the block's pins with its own cells. The top's timing model holds the
-partition through the partition's Liberty file of the same corner. The model
-leaves out exceptions that name ``-through`` or ``-to`` points. In the
-functional constraints those are the bounds on the crossings between ``clk``
-and ``apb_pclk``, which lie inside the block, so the model's arcs at the
-ports keep their single-cycle budgets.
+3 Timing Models
+===============
 
-The block is not signed off yet (see the README), so the views are for
-floorplanning and early integration only.
+3.1 Libraries
+-------------
 
-2 Supplies and Grid
-===================
-
-VDD_AO and VDD_SW are both 1.2 V on a shared VSS. The chip grid feeds each
-rail at five points on TopMetal2, which are the sign-off's power sources.
-Their places, in um from the block's origin, are listed below.
+``flow/views.tcl`` writes each level's Liberty model in a session of its own
+for each corner, on the final layout and the parasitics that the level's
+sign-off extracted from it. The top's model holds the partition through the
+partition's model of the same corner. The libraries behind each corner are
+listed below.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 36 30 24
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - ``slow_1p08V_125C.spef``
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``*_typ_1p20V_25C``
+     - ``typ_1p20V_25C.spef``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - ``fast_1p32V_m40C.spef``
+
+The flow and the models read the standard-cell Liberty of the PDK
+(``libs.ref/sg13g2_stdcell``, revision 0.1.4). The sign-off reads the flow
+platform's copy, revision 0.1.3, whose tables differ for about ten cells
+(``a21oi``, ``a22oi``, ``nand4``, ``nor4``, ``o21ai`` and the reset and scan
+flops). Both read the same SRAM Liberty. Timed flat with revision 0.1.3, the
+top's port arcs differ from its models by up to 32 ps on functional ports
+and 85 ps on scan ports, both at the slow corner (``make test-views`` with
+``VIEW_CELL_LIBERTY=platform``).
+
+Models written before a sign-off run holds the layout are extracted by the
+router and serve floorplanning only. Such models of the layouts of runs 12
+and 13 were up to 0.31 ns away from flat timing at the slow corner, because
+the sign-off scales capacitance by corner and reads the technology LEF's
+via resistance.
+
+3.2 Contents of the Arcs
+------------------------
+
+The models are written from the functional constraints without their
+driving cells, since the chip drives the pins with its own cells. Each arc
+counts from an ideal edge at the clock port. The arcs hold the following:
+
+- Setup and hold arcs of the inputs include the 5% derates of the block's
+  constraints and no clock uncertainty. The chip adds its own uncertainty
+  and must not derate these checks again.
+- Clock-to-output arcs are nominal. The chip's cell derate applies to them
+  as to any cell arc, which gives the block's own 5% on-chip variation.
+- Output tables run over the total load on the pin, and the pin's
+  capacitance in the model stands for the block's own wire.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and
+  ``apb_pclk`` give the earliest and latest clock arrival at any register or
+  SRAM of both levels (Section 4).
+- The model leaves out exceptions with ``-through`` or ``-to`` points. In the
+  functional constraints those bound the crossings between ``clk`` and
+  ``apb_pclk``, which lie inside the block.
+
+The setup arcs of ``rst_n``, ``apb_presetn``, ``rail_pwr_good`` and
+``test_bist_start`` are the checks of their synchronizers' first stages
+against the clock at the port. These inputs are asynchronous. The block's
+constraints bound each to one period of its clock from the port, without a
+hold check, and the chip's constraints should do the same.
+
+3.3 Agreement with Flat Timing
+------------------------------
+
+``make test-views`` times every port arc of ``hilsar_acq`` on both final
+netlists at each corner, one corner a session, with the models'
+constraints, and reads the same arcs out of the models. An arc passes within
+3 ps plus 0.3% of its value. Input arcs are read at their first table entry,
+so they carry no interpolation error. Output arcs are read between the first
+two load points, where the curvature of the tables keeps the error under
+1 ps. Arcs through the partition carry the partition model's own error,
+which was 5.7 ps on a 5 ns arc. The tolerance leaves a margin of about 3 on
+that. A driving cell left in the constraints moves every clock-to-output arc
+by 18 to 68 ps (timed flat with the drivers kept), more than the tolerance
+at every corner. The worst differences, model minus flat, are listed below,
+for the models that the present ``flow/views.tcl`` writes on the layouts and
+parasitics of runs 12 and 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+   * - slow
+     - -0.3 ps
+     - +0.3 ps
+     - +5.7 ps
+     - -4.2 ps
+   * - typ
+     - -0.3 ps
+     - +0.4 ps
+     - +1.1 ps
+     - -2.0 ps
+   * - fast
+     - -0.1 ps
+     - +0.2 ps
+     - +0.9 ps
+     - -1.4 ps
+
+Each corner compares 160 setup, 154 hold and 144 clock-to-output arcs of
+each kind. The target also shows the comparison fail on a setup arc moved by
+0.1 ns and on the slow model given as the fast one.
+
+4 Clocks and Insertion Delay
+============================
+
+The chip's tree drives ``clk`` and ``apb_pclk`` at the north edge. The block's
+own trees reach its registers and SRAMs after the insertion delays listed
+below, nominal, from ``make test-views`` on the layouts of runs 12 and 13.
+They equal the models' clock tree arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+   * - ``clk``
+     - slow
+     - 1.812 ns
+     - 2.424 ns
+     - 2.601 ns
+   * - ``clk``
+     - typ
+     - 1.163 ns
+     - 1.550 ns
+     - 1.647 ns
+   * - ``clk``
+     - fast
+     - 0.794 ns
+     - 1.058 ns
+     - 1.133 ns
+   * - ``apb_pclk``
+     - slow
+     - 0.337 ns
+     - 0.345 ns
+     - 0.353 ns
+   * - ``apb_pclk``
+     - typ
+     - 0.217 ns
+     - 0.225 ns
+     - 0.231 ns
+   * - ``apb_pclk``
+     - fast
+     - 0.153 ns
+     - 0.160 ns
+     - 0.166 ns
+
+The chip's tree should balance the block's clock pins to the mean insertion
+delay, so that the block's registers are clocked with the chip's own. The
+earliest arrivals of ``clk`` are the SRAMs, which are tapped about 0.5 ns
+ahead of their registers by design. The port budgets (2.9 ns on the west and
+east edges and the other ``clk`` ports, 10 ns on APB) count from the mean
+clock arrival at the top's registers. On its flops ``make test-flat`` gives
+that mean as 2.720 ns, late at the slow corner, and 1.036 ns, early at the
+fast corner, both derated.
+
+5 Supplies and Power
+====================
+
+5.1 Feed Points
+---------------
+
+The chip grid feeds each rail at five points on TopMetal2, which are the
+sign-off's power sources in the ``[power]`` table of
+``signoff/hilsar_acq.toml``. ``flow/hilsar_acq/pdn.tcl`` writes them to
+``build/hilsar_acq/feed_points.txt``. Their places, in um from the block's
+origin, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
    * - Rail
      - Feed points (x, y)
@@ -76,36 +273,171 @@ Their places, in um from the block's origin, are listed below.
      - (646.92, 1062.94), (1920.60, 1062.94), (435.49, 451.34),
        (1283.76, 451.34), (2132.03, 451.34)
 
-The static IR budget of the block is 1.6% at the sweep workload's power,
-1.0% in the top and 0.6% in the partition. The chip's grid takes its own
-share of the requirement's 2% at 1.25 times that power. The feed points
-move if the outline changes; ``flow/hilsar_acq/pdn.tcl`` writes them to
-``build/hilsar_acq/feed_points.txt``.
+VDD_AO is fed over the always-on band and VDD_SW over the partition. VSS
+returns the current of both domains, so two of its points lie over the band
+and three over the partition.
 
-3 Rail Sequence
-===============
+5.2 Power and IR Drop
+---------------------
 
-The chip switches VDD_SW itself and must keep the rules of the
-specification's Section 9.3. In short, VDD_SW is cut only after
-``rail_off_ok`` is high, ``rail_pwr_good`` falls before the cut and within
-48 ``clk`` cycles of sampling ``rail_off_ok``, and ``rail_pwr_good`` rises
-only once VDD_SW is within its limits. ``rail_off_ok`` is held low while
-``test_mode`` is high, so VDD_SW stays on through scan.
+The power of each rail at the typical corner is listed below. With the
+sweep running, it is the sign-off's figure on the bench's workload run
+(run 13 for the top, run 12 for the partition). With VDD_SW off it is an
+estimate, from run 13's power of each instance, less the top's branch of
+the sweep clock behind its gate (0.04 mW). The SRAM share rests on the
+kit's SRAM Liberty and is an estimate too.
 
-4 Clocks, Ports and Test
-========================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-``clk`` (140 MHz) and ``apb_pclk`` (50 MHz) are asynchronous. Port budgets
-are 2.9 ns on the west and east edges and 10 ns on APB, counted from the mean
-clock arrival at the port registers, which lies about 2.6 ns after ``clk``
-at the slow corner in the routed top (run 11). The chip's clock tree should balance
-to that insertion delay. Samples enter on the west edge and symbols leave on
-the east edge at the height of the always-on band. All other ports are on
-the north edge, east of coefficient bank B.
+   * - Rail
+     - Sweep running
+     - VDD_SW off (estimate)
+     - Static IR drop (limit)
+   * - VDD_AO
+     - 22.69 mW
+     - 22.6 mW
+     - 0.077% (1.0%)
+   * - VDD_SW
+     - 16.35 mW
+     - 0
+     - 0.012% top, 0.024% partition (1.0%, 0.6%)
+   * - VSS
+     - 39.04 mW
+     - 22.6 mW
+     - 0.096% top, 0.041% partition (1.0%, 0.6%)
 
-Scan has eight chains on ``test_scan_in[7:0]`` and ``test_scan_out[7:0]``
-with ``test_mode`` and ``test_scan_en``, and shifts at 40 ns on both clock
-ports. Chain 3 is on ``apb_pclk``, the others on ``clk``. Memory BIST is
-started by ``test_bist_start`` or over APB, and ``test_bist_done`` and
-``test_bist_fail`` report it. BIST and any ``rst_n`` leave the SRAM
-contents undefined, so software reloads the coefficients after them.
+The drops are those of runs 12 and 13 at the workload's power. The block's
+share of the requirement's 2% at 1.25 times that power is 1.6% at the
+workload's power, 1.0% in the top and 0.6% in the partition, and the chip's
+grid takes the rest.
+
+6 Power Intent and Rail Sequence
+================================
+
+The UPF declares PD_AO on VDD_AO and PD_SW on VDD_SW, with one isolation
+strategy that clamps every output of ``u_sweep`` to 0 in the always-on
+logic. The clamps are AND gates of the RTL, and the UPF names them by
+``set_isolation -instance`` with the enable ``u_rail/iso_open``.
+
+The rail is brought down and up as follows.
+
+1. After ``rst_n`` the domain comes up by itself once ``rail_pwr_good`` is
+   high, and ``RAIL_STATUS.ready`` (0x064, bit 3) rises.
+2. Software waits for ``rail_lock``, then sets ``RAIL_CTRL.pd_req`` (0x060,
+   bit 0). Isolation engages, the switched reset asserts and the sweep clock
+   stops.
+3. ``rail_off_ok`` rises, also seen as ``RAIL_STATUS.off_ok`` (bit 5).
+4. The chip lowers ``rail_pwr_good`` and cuts VDD_SW.
+5. To bring the domain back, software clears ``pd_req``, and the chip
+   restores VDD_SW and then raises ``rail_pwr_good``, in either order
+   against the register write.
+
+The chip's rules, which the specification gives in its Section 9.3, are
+these:
+
+- VDD_SW is never cut before ``rail_off_ok`` is high.
+- ``rail_pwr_good`` falls before VDD_SW is cut, and within 48 ``clk``
+  cycles of the chip sampling ``rail_off_ok`` high.
+- ``rail_pwr_good`` rises only once VDD_SW is within its limits.
+
+``rail_pwr_good`` passes a two-flop synchronizer, and ``rail_off_ok`` is held
+low while ``test_mode`` is high, so VDD_SW stays on through scan.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan shifts with ``test_mode`` and ``test_scan_en`` at 1, at 25 MHz (40 ns)
+on both ``clk`` and ``apb_pclk``. Chains 4 to 7 leave the partition through
+its clamps, which ``test_mode`` holds open. The chains and their lengths on
+the final netlists of runs 12 and 13 (``make test-scan-shift``) are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 18
+
+   * - Chain
+     - Level
+     - Clock
+     - Flops
+   * - 0
+     - ``hilsar_acq``
+     - ``clk``
+     - 903
+   * - 1
+     - ``hilsar_acq``
+     - ``clk``
+     - 903
+   * - 2
+     - ``hilsar_acq``
+     - ``clk``
+     - 901
+   * - 3
+     - ``hilsar_acq``
+     - ``apb_pclk``
+     - 134
+   * - 4
+     - ``acq_sweep``
+     - ``clk``
+     - 952
+   * - 5
+     - ``acq_sweep``
+     - ``clk``
+     - 952
+   * - 6
+     - ``acq_sweep``
+     - ``clk``
+     - 952
+   * - 7
+     - ``acq_sweep``
+     - ``clk``
+     - 950
+
+The longest chain takes 952 shift cycles, 38.1 us, to load. VDD_SW must be
+on for chains 4 to 7, and ``rail_pwr_good`` may be at either level.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST runs March C- on all ten SRAMs at once, with ``test_mode`` at 0.
+A run goes as follows.
+
+1. Release ``rst_n`` and wait for ``RAIL_STATUS.ready``. A run started
+   without it skips the partition's eight SRAMs and reports them as not
+   tested.
+2. Write 1 to ``BIST_CMD.start`` (0x070, bit 0), or raise
+   ``test_bist_start``.
+3. Wait for ``test_bist_done`` or ``BIST_STATUS.done`` (0x074, bit 1).
+4. Read ``test_bist_fail`` or ``BIST_STATUS.fail`` (bit 2), then
+   ``BIST_MAP`` (0x078) for the failing and untested SRAMs and
+   ``BIST_FIRST`` (0x07C) for the first failing SRAM, address and element.
+5. Reload the coefficients, which BIST overwrites.
+
+A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, on the final netlists
+of runs 12 and 13 (``make test-bist-netlist``).
+
+8 Checks for the Chip
+=====================
+
+The block's sign-off does not judge the following, and the chip must check
+them:
+
+- The rail sequence of Section 6, in the chip's power controller and its
+  verification, because the block cannot see VDD_SW.
+- The UPF as the chip's tools read it, on the hand-off netlist. The
+  layout tool here reads it on the final netlists with ``make test-upf``,
+  which fails: the isolation enable ``u_rail/iso_open`` and the twelve clamp
+  instances ``u_rail/u_clamp_*`` are names of the RTL, which the flat final
+  netlist of the top does not hold, and the tool has no ``set_isolation
+  -instance``. OpenROAD's own UPF reader stops at the first line, since it
+  knows no supply sets or power states.
+- The partition's boundary on the chip's grid. The chip's TopMetal2 straps
+  must reach the five feed points of each rail in Section 5.1, carry VDD_SW
+  only over the partition, and keep the chip's drop within its share.
+- The hold of the asynchronous inputs of Section 3.2 and every port budget,
+  with the chip's own uncertainty and derates on the models.
