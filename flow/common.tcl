@@ -169,6 +169,14 @@ proc master_size {name} {
     return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
+# Hierarchical name of the wrapper around an SRAM macro
+proc sram_wrapper {macro_name} {
+    if {![regsub {\.g_macro\.u_macro$} $macro_name {} wrapper]} {
+        error "SRAM $macro_name is not inside a wrapper"
+    }
+    return $wrapper
+}
+
 # A macro is named by a word of its instance path, and by the first number
 # after that word where several share the word (g_snap[2], u_lane1).
 proc find_one_macro {master_name word {index ""}} {
@@ -272,7 +280,7 @@ proc report_sram_clock_lead {} {
             continue
         }
         set macro_name [string map {\\ ""} [$inst getName]]
-        set wrapper [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+        set wrapper [sram_wrapper $macro_name]
         set late 0.0
         set early 0.0
         set count 0
@@ -357,4 +365,30 @@ proc report_routed_slack {level stage} {
 
     report_checks -path_delay max -format full_clock_expanded > $build_dir/$level/$stage.routed_setup.rpt
     report_checks -path_delay min -format full_clock_expanded > $build_dir/$level/$stage.routed_hold.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival at the port registers, so
+# the constraints are read again once the tree exists. Both corners are
+# loaded, so hold is repaired at the fast one too, with the margin of 0.1 ns
+# that hold into the kit's SRAMs needs.
+proc repair_after_tree {level sdc_file} {
+    detailed_placement
+    estimate_parasitics -placement
+
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement
+
+    save_stage $level 4_cts
 }

@@ -83,7 +83,7 @@ foreach pin [all_registers -clock_pins] {
 set tap_index 0
 foreach {sram root} $srams {
     set macro_name [string map {\\ ""} [$sram getName]]
-    set wrapper [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+    set wrapper [sram_wrapper $macro_name]
 
     set sum 0.0
     set count 0
@@ -138,33 +138,11 @@ foreach {sram root} $srams {
     incr tap_index
 }
 
-detailed_placement
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
-# Constraints after the tree
+# Constraints and repair after the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the tree's mean arrival at the port registers, so
-# the constraints are read again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Both corners are loaded, so hold is repaired at the fast one too, with the
-# margin of 0.1 ns that hold into the kit's SRAMs needs.
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement
-
-save_stage $level 4_cts
+repair_after_tree $level $sdc_file
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -337,7 +337,7 @@ proc wrapper_mean {wrapper} {
 
 foreach sram $srams {
     set macro_name [string map {\\ ""} [$sram getName]]
-    set wrapper    [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+    set wrapper    [sram_wrapper $macro_name]
     set target     [expr {[wrapper_mean $wrapper] - $sram_lead}]
     lassign [pin_centre [$sram findITerm A_CLK]] pin_x pin_y
     set tap_y [expr {$pin_y - $macro_halo - 2.0}]
@@ -391,33 +391,11 @@ foreach sram $srams {
         [expr {[wrapper_mean $wrapper] - [pin_arrival $macro_name/A_CLK]}]]
 }
 
-detailed_placement
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
-# Constraints after the tree
+# Constraints and repair after the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the tree's mean arrival at the port registers, so
-# the constraints are read again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Both corners are loaded, so hold is repaired at the fast one too, with the
-# margin of 0.1 ns that hold into the kit's SRAMs needs.
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement
-
-save_stage $level 4_cts
+repair_after_tree $level $sdc_file
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -435,7 +413,7 @@ foreach corner {slow fast} {
 }
 foreach sram $srams {
     set macro_name [string map {\\ ""} [$sram getName]]
-    set wrapper    [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+    set wrapper    [sram_wrapper $macro_name]
     puts [format "SRAM lead: %-40s %.3f ns" $macro_name [expr {[wrapper_mean $wrapper] - [pin_arrival $macro_name/A_CLK]}]]
 }
 foreach clock {clk apb_pclk} {
