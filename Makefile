@@ -12,8 +12,10 @@ BUILD  := build
 # The layout scripts save their stages here too.
 export BUILD_DIR := $(abspath $(BUILD))
 
-# Cores of one whole sign-off run; --only runs take four
+# Cores of one whole sign-off run; --only runs take four. Flags such as
+# --record or --release go in SIGNOFF_FLAGS.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -129,7 +131,7 @@ $(1)-gds:       $(BUILD)/$(1)/final.gds
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef
 
 $(1)-signoff: $(1)-gds $(1)-views
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds $(1)-views $(1)-signoff
 
