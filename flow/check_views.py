@@ -272,7 +272,6 @@ for entry in args.view:
     views[corner] = path
 
 faults = []
-summary = []
 for corner in CORNERS:
     arcs_path = os.path.join(args.arcs_dir, f"flat_{corner}_{args.arcs}.tsv")
     try:
@@ -329,7 +328,6 @@ for corner in CORNERS:
         line = (f"  {ARC_NAMES[kind]:<24} {count:4d} arcs  worst {difference * 1000:+7.1f} ps at {port} {edge}"
                 f" (view {model_value:.4f}, flat {flat_value:.4f} ns)")
         print(line)
-        summary.append(f"{corner:<5}{line}")
     for kind, port, clock, edge, model_value, flat_value, difference, tolerance in over:
         message = (f"{corner}: {ARC_NAMES[kind]} of {port} {edge} against {clock}: view {model_value:.4f} ns,"
                    f" flat {flat_value:.4f} ns, {difference * 1000:+.1f} ps over a tolerance of {tolerance * 1000:.1f} ps")
