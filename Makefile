@@ -76,31 +76,31 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	$(SYNTHESIS) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(call partition_views,$(1)) FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call partition_libs,$(1)) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	$(LAYOUT) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
 
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call partition_libs,$(1)) $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$(LAYOUT) flow/$(1)/place.tcl > $(BUILD)/$(1)/3_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_place.log; exit 1)
 
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call partition_libs,$(1)) $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$(LAYOUT) flow/$(1)/cts.tcl > $(BUILD)/$(1)/4_cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/4_cts.log; exit 1)
 
 $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call partition_libs,$(1)) $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(LAYOUT) flow/$(1)/route.tcl > $(BUILD)/$(1)/5_route.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_route.log; exit 1)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call partition_libs,$(1)) $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/eco
 	$(LAYOUT) flow/$(1)/eco.tcl > $(BUILD)/$(1)/final.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
@@ -252,13 +252,6 @@ test: test-function test-equivalence test-early test-floorplan test-iso test-xre
 # Liberty views. Two planted faults must fail where the views pass on their
 # own parasitics: one setup arc 0.1 ns later, and the slow view given as the
 # fast one.
-# The views take the sign-off's parasitics once a run holds the level's
-# layout, so they are written again when that run's parasitics change.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/stamps/views_parasitics))
-
-$(BUILD)/%/stamps/views_parasitics: FORCE
-	$(call write_stamp,/dev/null $(wildcard $(BUILD)/signoff/$*/parasitics/*.spef),$(LAYOUT))
-
 VIEWS_CHECK := $(BUILD)/views_check
 TOP_VIEWS   := $(BUILD)/hilsar_acq/views
 

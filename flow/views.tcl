@@ -12,11 +12,11 @@ source [file join [file dirname [file normalize [info script]]] $level setup.tcl
 # Set after the level's setup, whose own loops use the name corner
 set corner $::env(VIEW_CORNER)
 
-# Corner   cells               SRAMs               sign-off extraction
+# Corner   cells               SRAMs
 set view_corners {
-    slow   slow_1p08V_125C     slow_1p08V_125C     slow_1p08V_125C
-    typ    typ_1p20V_25C       typ_1p20V_25C       typ_1p20V_25C
-    fast   fast_1p32V_m40C     fast_1p32V_m55C     fast_1p32V_m40C
+    slow   slow_1p08V_125C     slow_1p08V_125C
+    typ    typ_1p20V_25C       typ_1p20V_25C
+    fast   fast_1p32V_m40C     fast_1p32V_m55C
 }
 
 set view_dir $build_dir/$level/views
@@ -51,7 +51,7 @@ close $channel
 # Design at one corner
 # ----------------------------------------------------------------------------
 
-foreach {name cell_suffix sram_suffix extraction} $view_corners {
+foreach {name cell_suffix sram_suffix} $view_corners {
     if {$name eq $corner} {
         read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
         foreach master $sram_masters {
@@ -73,46 +73,44 @@ apply_flow_settings
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The views take the sign-off's parasitics of this layout, so that the top
-# and the chip time the block as its own sign-off did. The router's own
-# extraction gave clock-to-output arcs up to 0.3 ns away from them, because
-# the sign-off scales capacitance by corner and takes the LEF's via
-# resistance. Until a sign-off run holds the layout, the views are
-# extracted here, for floorplanning only.
-set spef_corners {}
-foreach {name cell_suffix sram_suffix extraction} $view_corners {
-    lappend spef_corners $name $extraction
-}
-source $flow_dir/signoff_runs.tcl
-
-if {![catch {find_signoff_run $level} run]} {
-    puts "Views: parasitics of $run"
-    file copy -force $run/parasitics/[dict get $spef_corners $corner].spef $view_dir/${level}_$corner.spef
-} else {
-    puts "Views: no sign-off run of this layout, extracted for floorplanning only"
-
-    # The flow's settings give every via the platform's estimate of 2 ohms,
-    # and each stage saves it in its database. The technology LEF's values
-    # (20 ohms up to Via4) are put back, as the sign-off reads them.
-    set channel [open $tech_lef]
-    set cut_layer ""
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-            set layer_name $name
-            set cut_layer ""
-        }
-        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut_layer $layer_name
-        }
-        if {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
-        }
+# The flow's settings give every via the platform's estimate of 2 ohms, and
+# each stage saves it in its database. The views are extracted as the
+# sign-off extracts, with the technology LEF's via resistances put back and
+# the nominal rules' capacitance scaled by 1.12 at the slow corner and 0.88
+# at the fast one. The router's own extraction gave clock-to-output arcs up
+# to 0.3 ns away from the sign-off's.
+set channel [open $tech_lef]
+set cut_layer ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        set layer_name $name
+        set cut_layer ""
     }
-    close $channel
-
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $view_dir/${level}_$corner.spef
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut_layer $layer_name
+    }
+    if {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
+    }
 }
+close $channel
+
+# The scale goes into the capacitance unit, as the sign-off writes it.
+proc scale_spef_capacitance {path scale} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "No capacitance unit of 1 PF in $path"
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/${level}_$corner.spef
+scale_spef_capacitance $view_dir/${level}_$corner.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 read_spef $view_dir/${level}_$corner.spef
 
 # ----------------------------------------------------------------------------
