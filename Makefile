@@ -147,7 +147,7 @@ STAGES := synth floorplan place cts route eco gds views
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 
-all: views gds
+all: views gds hilsar_acq-upf
 
 .PHONY: all signoff $(STAGES)
 
@@ -283,6 +283,18 @@ test-views:
 # Power intent on the final netlists
 # ----------------------------------------------------------------------------
 
+# The hand-off UPF is the RTL's, with the isolation strategy named in the
+# top's final netlist: the enable net and the gate that clamps each output
+# of the partition.
+$(BUILD)/hilsar_acq/stamps/upf: $(BUILD)/hilsar_acq/final.odb FORCE
+	$(call write_stamp,$(BUILD)/hilsar_acq/final.odb constraints/hilsar_acq.upf flow/common.tcl flow/upf_netlist.tcl,$(LAYOUT))
+
+$(BUILD)/hilsar_acq/hilsar_acq.upf: $(BUILD)/hilsar_acq/stamps/upf
+	$(LAYOUT) flow/upf_netlist.tcl > $(BUILD)/hilsar_acq/upf_netlist.log 2>&1; status=$$?; \
+	    grep "^UPF\|^MISS\|^Error" $(BUILD)/hilsar_acq/upf_netlist.log; exit $$status
+
+hilsar_acq-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
+
 # The layout tool reads the UPF on both final netlists, and every name that
 # it gives must be found there. A copy with the partition's instance
 # misspelt must fail first.
@@ -296,4 +308,4 @@ test-upf:
 	$(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/check_upf.log 2>&1; status=$$?; \
 	    grep "^UPF\|^NOTE\|^MISS" $(UPF_CHECK)/check_upf.log; exit $$status
 
-.PHONY: test-upf
+.PHONY: hilsar_acq-upf test-upf
