@@ -233,7 +233,7 @@ test-kit-macros: hilsar_acq-gds
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
-	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top
+	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf
 
 .PHONY: signoff
 
@@ -295,17 +295,33 @@ $(BUILD)/hilsar_acq/hilsar_acq.upf: $(BUILD)/hilsar_acq/stamps/upf
 
 hilsar_acq-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
 
-# The layout tool reads the UPF on both final netlists, and every name that
-# it gives must be found there. A copy with the partition's instance
-# misspelt must fail first.
+# The layout tool reads the hand-off UPF on both final netlists, and every
+# name that it gives must be found there. The trace must first stop on three
+# faults planted in the database: a clamp made an OR gate, a clamp enabled
+# by another partition output, and a partition output left open. A copy of
+# the UPF with the partition, the enable, the isolation supply and one clamp
+# pin misspelt must fail too.
 UPF_CHECK := $(BUILD)/upf_check
 
-test-upf:
+test-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
 	@mkdir -p $(UPF_CHECK)
-	sed 's/-elements {u_sweep}/-elements {u_swep}/' constraints/hilsar_acq.upf > $(UPF_CHECK)/planted.upf
+	! UPF_FAULT=clamp_or $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/clamp_or.log 2>&1
+	grep "^MISS .* sg13g2_or2_1 .* while isolated" $(UPF_CHECK)/clamp_or.log
+	! UPF_FAULT=enable_moved $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/enable_moved.log 2>&1
+	grep -m 2 "^MISS .* reaches logic before a clamp" $(UPF_CHECK)/enable_moved.log
+	! UPF_FAULT=open_output $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/open_output.log 2>&1
+	grep "^MISS .* reaches no clamp" $(UPF_CHECK)/open_output.log
+	sed -e 's/-elements {u_sweep}/-elements {u_swep}/' \
+	    -e 's/\(-isolation_signal *[^ ]*\)/\1_x/' \
+	    -e 's/\(-isolation_supply *\)SS_AO/\1SS_AX/' \
+	    -e '0,/{u_rail\.[^ ]* X}/s/ X}/ Z}/' \
+	    $(BUILD)/hilsar_acq/hilsar_acq.upf > $(UPF_CHECK)/planted.upf
 	! UPF_FILE=$(UPF_CHECK)/planted.upf $(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/planted.log 2>&1
 	grep "^MISS .*u_swep" $(UPF_CHECK)/planted.log
+	grep "^MISS .*isolation signal .*_x " $(UPF_CHECK)/planted.log
+	grep "^MISS .*isolation cell pin .*/Z " $(UPF_CHECK)/planted.log
+	grep "^MISS .*supply set SS_AX " $(UPF_CHECK)/planted.log
 	$(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/check_upf.log 2>&1; status=$$?; \
-	    grep "^UPF\|^NOTE\|^MISS" $(UPF_CHECK)/check_upf.log; exit $$status
+	    grep "^UPF\|^NOTE\|^MISS\|^Error" $(UPF_CHECK)/check_upf.log; exit $$status
 
 .PHONY: hilsar_acq-upf test-upf

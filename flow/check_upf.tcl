@@ -2,14 +2,16 @@
 # check_upf.tcl   Power intent read on both final netlists
 # ----------------------------------------------------------------------------
 
-# UPF_FILE names the power intent, constraints/hilsar_acq.upf by default.
+# UPF_FILE names the power intent, by default the hand-off UPF that
+# upf_netlist.tcl writes as build/hilsar_acq/hilsar_acq.upf. The RTL's own
+# constraints/hilsar_acq.upf names RTL objects and is not read here.
 
 set script_path [file normalize [info script]]
 source [file join [file dirname $script_path] common.tcl]
 
 set top        hilsar_acq
 set partition  acq_sweep
-set upf_file   [expr {[info exists ::env(UPF_FILE)] ? $::env(UPF_FILE) : "constraints/$top.upf"}]
+set upf_file   [expr {[info exists ::env(UPF_FILE)] ? $::env(UPF_FILE) : "$build_dir/$top/$top.upf"}]
 
 # Corner     extraction corner of the sign-off
 set spef_corners {
@@ -34,10 +36,21 @@ read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master $sram_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
+
+# The sign-off's export of a level's final layout is the hand-off netlist.
+# Until a sign-off run holds that layout, the netlist that the flow wrote
+# from the same database is read, which has the same names.
 foreach level [list $partition $top] {
-    set run [find_signoff_run $level]
-    puts "UPF: $level netlist from $run"
-    read_verilog $run/layout/final.v
+    if {![catch {find_signoff_run $level} run]} {
+        set netlist $run/layout/final.v
+    } else {
+        set netlist $build_dir/$level/final.v
+        if {![file exists $netlist] || [file mtime $netlist] < [file mtime $build_dir/$level/final.odb]} {
+            error "$run, and the flow wrote no netlist of it"
+        }
+    }
+    puts "UPF: $level netlist $netlist"
+    read_verilog $netlist
 }
 link_design -hier $top
 
@@ -64,11 +77,37 @@ proc option_value {arguments option} {
     return [expr {$at < 0 ? "" : [lindex $arguments $at+1]}]
 }
 
+# The reader takes a power state or a supply of a set that was never
+# made without a warning, so the sets are recorded here.
+set supply_sets {}
+proc check_supply_set {command set_name} {
+    if {$set_name ni $::supply_sets} {
+        miss "$command: supply set $set_name is not created in the power intent"
+    }
+}
+
+rename create_supply_set create_supply_set_as_read
+proc create_supply_set {args} {
+    lappend ::supply_sets [lindex $args 0]
+    uplevel 1 [list create_supply_set_as_read {*}$args]
+}
+
+rename add_power_state add_power_state_as_read
+proc add_power_state {args} {
+    check_supply_set add_power_state [lindex $args 0]
+    uplevel 1 [list add_power_state_as_read {*}$args]
+}
+
 rename create_power_domain create_power_domain_as_read
 proc create_power_domain {args} {
     foreach element [option_value $args -elements] {
         if {![find_object $element]} {
             miss "create_power_domain: element $element is not in the final netlists"
+        }
+    }
+    foreach {option value} $args {
+        if {$option eq "-supply"} {
+            check_supply_set create_power_domain [lindex $value 1]
         }
     }
     uplevel 1 [list create_power_domain_as_read {*}$args]
@@ -90,6 +129,11 @@ proc set_isolation {args} {
     foreach element [option_value $args -elements] {
         if {![find_object $element]} {
             miss "set_isolation $strategy: element $element is not in the final netlists"
+        }
+    }
+    foreach option {-isolation_supply -isolation_supply_set} {
+        if {[lsearch -exact $args $option] >= 0} {
+            check_supply_set "set_isolation $strategy" [option_value $args $option]
         }
     }
     set at [lsearch -exact $args -instance]
