@@ -55,8 +55,8 @@ matched. The files are listed below, with LEVEL for ``hilsar_acq`` and
        written after the clock tree with the port budgets resolved
      - ``flow/handoff_sdc.tcl``
    * - ``upf/hilsar_acq.upf``
-     - Power intent (Section 6)
-     - ``constraints/hilsar_acq.upf``
+     - Power intent of the final netlist (Section 6.1)
+     - ``flow/upf_netlist.tcl``
    * - ``ir/LEVEL_RAIL.voltage.csv``, ``.log``, ``ir/RAIL.txt``
      - Static IR drop of each rail
      - the sign-off's IR analysis
@@ -316,10 +316,116 @@ grid takes the rest.
 6 Power Intent and Rail Sequence
 ================================
 
-The UPF declares PD_AO on VDD_AO and PD_SW on VDD_SW, with one isolation
-strategy that clamps every output of ``u_sweep`` to 0 in the always-on
-logic. The clamps are AND gates of the RTL, and the UPF names them by
-``set_isolation -instance`` with the enable ``u_rail/iso_open``.
+6.1 Power Intent
+----------------
+
+The power intent declares PD_AO on VDD_AO and PD_SW on VDD_SW, with one
+isolation strategy that clamps every output of ``u_sweep`` to 0 in the
+always-on logic. The clamps are ordinary gates of the top, which the
+strategy names by ``set_isolation -instance``, so no tool has to insert
+isolation cells. The power intent is kept in the two files listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``constraints/hilsar_acq.upf``
+     - Power intent of the RTL. The strategy names the twelve ``acq_clamp``
+       instances ``u_rail/u_clamp_*`` and their enable ``u_rail/iso_open``,
+       which is low while the partition is isolated.
+   * - ``build/hilsar_acq/hilsar_acq.upf``
+     - Power intent of the final netlist, which the chip's tools read with
+       the hand-off netlist. The strategy names the gate that clamps each
+       of the 166 partition outputs and the net of their enable.
+
+``make hilsar_acq-upf`` writes the second file with ``flow/upf_netlist.tcl``
+from the first and the top's final database, so it is written again for
+every layout of the top. The supplies, domains and power states are copied
+unchanged, and only the strategy's isolation signal, sense and instances
+are replaced. The script follows each output pin of ``u_sweep`` through
+buffers and delay cells to the gates that it reaches, and judges each gate
+by the cells' Liberty functions. A clamp has no input other than the data
+and the enable, which must be a function of ``u_rail.iso_open_q`` and
+``test_mode`` alone. Its output must be 0 while both are low and follow the
+data in every other state. All clamps must be enabled from one net behind
+buffers and inverters, which becomes the isolation signal. The script stops
+without writing the file when an output reaches a port, a flop, other logic
+or nothing before its clamp.
+
+The clamps of the top's final layout built at commit a544df3, which no
+sign-off run holds yet, are listed below (``make hilsar_acq-upf``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 34 12 16
+
+   * - Clamp cell
+     - Data pin
+     - Enable pin
+     - Outputs
+     - Through a delay cell
+   * - ``sg13g2_and2_1``
+     - A (157), B (1)
+     - the other input, high while open
+     - 158
+     - 6
+   * - ``sg13g2_nor2b_1``
+     - B_N
+     - A, low while open
+     - 8
+     - 0
+
+The six delay cells (``sg13g2_dlygate4sd2_1`` and ``sd3_1``) were placed by
+hold repair, and six other outputs pass a buffer ahead of their clamp. The
+enable net is ``u_rail._001_``, the output of the NOR gate ``u_rail._078_``
+of ``u_rail.iso_open_q`` and ``test_mode``. The netlist's strategy
+therefore isolates while that net is high, where the RTL's isolates while
+``u_rail/iso_open`` is low. Synthesis names the net and the gates, so the
+names change with every synthesis of the top.
+
+6.2 Reading the Power Intent
+----------------------------
+
+``make test-upf`` reads the power intent of the final netlist with the
+layout tool's ``read_upf`` on both final netlists, linked as one design.
+These are the sign-off's exports where a sign-off run holds a level's final
+layout, and otherwise the netlist that the flow wrote from the same
+database. Every domain element, isolation signal, supply set and
+``-instance`` pin that the file names must be found, and any warning of the
+reader fails the check. The target first shows the script of Section 6.1
+stop on three faults planted in the database (a clamp made an OR gate, a
+clamp enabled by another partition output and an output left open), and
+the reading fail on a copy of the file with the partition, the enable, the
+isolation supply and one clamp pin misspelt. The RTL's power intent is not
+read on the netlists, because it names RTL objects. Its supplies, domains
+and power states are read in the netlist's file, which holds them
+unchanged.
+
+The layout tool's reader leaves the following unchecked:
+
+- It has no ``-instance``, so it neither finds the clamps nor relates them
+  to the isolation signal. The check looks their pins up by name, and only
+  the script of Section 6.1 proves their function and enable, on the
+  database that it reads.
+- It does not look up domain elements or the isolation signal in the
+  netlist, and it takes a power state or an isolation supply of a supply
+  set that was never created without a warning. The check looks these
+  names up itself.
+- It takes any clamp value, location and power state expression. Copies
+  of the file with a clamp value of 7, with a location ``nowhere``, or
+  with the ON states of SS_AO and SS_SW written as ``power == VDD_XX``
+  each passed ``flow/check_upf.tcl`` without a message. The script of
+  Section 6.1 checks the clamp value against the gates, derives the sense
+  and takes clamps in the parent only, but nothing checks the states,
+  which are copied from the RTL's file.
+- It does not relate the domains to the supplies of the cells. That the
+  clamps are supplied from VDD_AO, and that PD_SW holds only the
+  partition, is not checked by reading the power intent.
+
+6.3 Rail Sequence
+-----------------
 
 The rail is brought down and up as follows.
 
@@ -427,14 +533,12 @@ of runs 12 and 13 (``make test-bist-netlist``).
 The block's sign-off does not judge the following, and the chip must check
 them:
 
-- The rail sequence of Section 6, in the chip's power controller and its
+- The rail sequence of Section 6.3, in the chip's power controller and its
   verification, because the block cannot see VDD_SW.
-- The UPF as the chip's tools read it, on the hand-off netlist. The
-  layout tool here reads it on the final netlists with ``make test-upf``,
-  which fails: the isolation enable ``u_rail/iso_open`` and the twelve clamp
-  instances ``u_rail/u_clamp_*`` are names of the RTL, which the flat final
-  netlist of the top does not hold, and the tool has no ``set_isolation
-  -instance``. OpenROAD's own UPF reader stops at the first line, since it
+- The power intent of the final netlist as the chip's tools read it, on
+  the hand-off netlist. ``make test-upf`` passes on the layout of Section
+  6.1, but the layout tool's reader leaves the points of Section 6.2
+  unchecked. OpenROAD's own UPF reader stops at the first line, since it
   knows no supply sets or power states.
 - The partition's boundary on the chip's grid. The chip's TopMetal2 straps
   must reach the five feed points of each rail in Section 5.1, carry VDD_SW
