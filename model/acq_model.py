@@ -495,3 +495,59 @@ def sweep(snapshot_i, snapshot_q, bank, count, step0, step_inc, set0, set_shift,
             "best": best, "score": best_score,
             "seed_step": steps[best], "seed_set": sets[best],
             "seed_score": sat(best_score, 32)}
+
+
+# ----------------------------------------------------------------------------
+# Sweep timing
+# ----------------------------------------------------------------------------
+
+LANES = 2
+REPLAY_SPACING = 4
+
+# Register stages of acq_sweep and the register file, in clk cycles
+CAPTURE_TO_PORT = 2        # in_valid to cap_valid: input register, capture tap
+START_TO_REPLAY = 7        # cap_valid to the replay start: cfg_start, its port
+                           # register, INIT, CAPTURE, SETUP, START, RUN
+BUSY_AFTER_START = 3       # cfg_start to cfg_busy: port register, INIT, output
+REPLAY_LEAD = 5            # replay start to sample 0 at the lanes: replay flag,
+                           # macro request, read, read register, sample register
+LANE_DRAIN = 11            # last sample to the lanes' done: input register,
+                           # nine drain cycles, done
+DONE_TO_WRITE = 1          # lanes' done to the first record write
+SETUP_CYCLES = 2           # SETUP and START before the next replay
+PICK_STAGES = 5            # read, macro, data, logarithms, score
+OUTPUT_STAGES = 2          # sequencer register, output port register
+
+
+def replay_period(lanes=LANES):
+    """Cycles from one replay start to the next."""
+    samples = REPLAY_SPACING * (CAPTURE_SAMPLES - 1)
+    return REPLAY_LEAD + samples + LANE_DRAIN + DONE_TO_WRITE + lanes + SETUP_CYCLES
+
+
+def sweep_timing(count, lanes=LANES):
+    """Cycle of each port and register event of a sweep of 1 to 256 hypotheses.
+
+    Cycles are counted from P, in which in_valid presents the last captured
+    sample at the top's port. Keys ending in _r are lists over the replays.
+    """
+    replays = -(-count // lanes)
+    period = replay_period(lanes)
+    last_sample = CAPTURE_TO_PORT
+    replay_start = [last_sample + START_TO_REPLAY + period * r for r in range(replays)]
+    replay_end = [start + period - SETUP_CYCLES for start in replay_start]
+    port_done = replay_end[-1] + count + PICK_STAGES + OUTPUT_STAGES
+    return {
+        "replays": replays,
+        "period": period,
+        "cap_valid_last": last_sample,
+        "cfg_start": last_sample + 1,
+        "cfg_busy": last_sample + 1 + BUSY_AFTER_START,
+        "sample0_r": [start + REPLAY_LEAD for start in replay_start],
+        "cfg_replay_r": [end + 1 for end in replay_end],
+        "status_replays_r": [end + 2 for end in replay_end],
+        "cfg_done": port_done,
+        "seed_valid": port_done,
+        "seed_info_valid": port_done + 1,
+        "sweep_done": port_done + 2,
+    }

@@ -574,6 +574,16 @@ def main():
                                      model.sat(best_score, 32) & 0xFFFFFFFF)],
           "{count[11:0], index[7:0], set[7:0], step[31:0], score[31:0]} of the best pick")
 
+    # event cycles of the two sweeps that the timing probes end
+    lines = []
+    for count in (1, 3):
+        timing = model.sweep_timing(count)
+        lines.append("%03x%02x%08x%08x%08x" % (count, timing["replays"], timing["period"],
+                                               timing["seed_info_valid"], timing["sweep_done"]))
+    write("sweep_timing.hex", lines,
+          "{count[11:0], replays[7:0], period[31:0], seed_info_valid[31:0], sweep_done[31:0]}: "
+          "cycles after the one in which in_valid presents the last captured sample")
+
     rail_sweep_case(bank)
     return 0
 
