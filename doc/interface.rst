@@ -317,6 +317,64 @@ The partition keeps the following rules at its ports.
   macro, and a read then returns 0.
 - The seed outputs are 0 while ``seed_valid`` is 0.
 
+1.3 Sweep Timing
+----------------
+
+Once its capture is complete, a sweep runs for a fixed number of cycles,
+whatever the samples and the rate words. A sweep of N hypotheses (1 to 256)
+takes R = (N + 1) / 2 replays on the two lanes, rounded down. Each replay
+takes 8,209 cycles: five from its start to sample 0 at the lanes, 2,048
+samples four cycles apart, eleven from the last sample to the lanes' scores,
+one record write per lane and two cycles to set up the next replay. The best
+pick then takes N + 5 cycles. The events of a sweep at the partition's ports
+and in the top's registers are listed below, counted from the cycle P in
+which ``in_valid`` presents the last captured sample at the top's port. A
+register field changes in the cycle given, and a read returns the value in
+the cycle in which the core samples it (Section 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Event
+     - Seen at
+     - Cycle
+   * - Last captured sample
+     - ``cap_valid``
+     - P + 2
+   * - Sweep start
+     - ``cfg_start``
+     - P + 3
+   * - Sweep running
+     - ``cfg_busy`` rises
+     - P + 6
+   * - Sample 0 of replay r (r = 0 to R - 1)
+     - Lane inputs, inside ``acq_sweep``
+     - P + 14 + 8,209 r
+   * - Replay r complete
+     - ``cfg_replay`` becomes r + 1
+     - P + 8,217 + 8,209 r
+   * -
+     - ``SWEEP_STATUS.replays`` becomes r + 1
+     - P + 8,218 + 8,209 r
+   * - Seed ready
+     - ``cfg_done`` and ``seed_valid`` rise, ``cfg_busy`` falls
+     - P + 8,223 + 8,209 (R - 1) + N
+   * -
+     - ``STATUS.seed_valid``, SEED_INFO, SEED_STEP and SEED_SCORE
+     - P + 8,224 + 8,209 (R - 1) + N
+   * - Sweep complete
+     - ``SWEEP_STATUS.done`` and ``STATUS.sweep_done`` rise,
+       ``SWEEP_STATUS.busy`` and ``STATUS.sweep_busy`` fall, SWEEP_CYCLES
+       stops
+     - P + 8,225 + 8,209 (R - 1) + N
+
+``test_bist_start`` and ``rail_pwr_good`` each pass a two-flop synchronizer
+on ``clk``. A level that the pin holds at the rising edge ending cycle x
+reaches the logic in cycle x + 2, where a rising edge of ``test_bist_start``
+is refused if ``SWEEP_STATUS.busy`` is 1 in that cycle. A low power-good
+takes the switched domain out of ready in cycle x + 3.
+
 2 APB Access
 ============
 
@@ -976,6 +1034,18 @@ or resource, and their outcomes, are listed below.
    * - ``RAIL_CTRL.pd_req`` set during a sweep
      - The sweep ends without a result. ``sweep_busy``, ``sweep_done`` and
        ``SEED_INFO.valid`` read 0
+   * - ``rail_pwr_good`` falls during a sweep
+     - The sweep ends without a result if the switched domain leaves ready
+       before the cycle in which ``SWEEP_STATUS.done`` would rise
+       (Section 1.3). Leaving ready in that cycle or later keeps the result,
+       and the seed registers keep the seed until the domain is ready again
+   * - SWEEP_COUNT, SWEEP_STEP0, SWEEP_STEP_INC or SWEEP_SET written during a
+       sweep
+     - The sweep takes the values that the registers hold in cycle P + 3 of
+       Section 1.3, as its capture completes. A count of 0 taken there ends
+       the sweep in cycle P + 9 with ``SWEEP_STATUS.done`` set, no replay and
+       no seed, and a count above 256 is taken as 256. Later writes apply to
+       the next sweep
    * - Live path during BIST
      - Its coefficient reads are blocked, and its output samples are not
        valid until the coefficients are reloaded
