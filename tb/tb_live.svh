@@ -141,15 +141,18 @@
     in_valid = 1'b0;
   endtask
 
-  // Snapshot samples, one every four cycles
+  // Snapshot samples, one every four cycles. last_sample_cycle is the cycle
+  // in which in_valid presents the last of them.
   logic [23:0] snapshot_words [2048];
+  longint      last_sample_cycle;
 
   task automatic play_snapshot();
     for (int sample = 0; sample < 2048; sample++) begin
       @(negedge clk);
-      in_valid = 1'b1;
-      in_i     = snapshot_words[sample][11:0];
-      in_q     = snapshot_words[sample][23:12];
+      in_valid          = 1'b1;
+      in_i              = snapshot_words[sample][11:0];
+      in_q              = snapshot_words[sample][23:12];
+      last_sample_cycle = cycle;
       @(negedge clk);
       in_valid = 1'b0;
       repeat (2) @(negedge clk);

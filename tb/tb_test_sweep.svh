@@ -448,19 +448,104 @@
   task automatic play_snapshot_sparse();
     for (int sample = 0; sample < 2048; sample++) begin
       @(negedge clk);
-      in_valid = 1'b1;
-      in_i     = snapshot_words[sample][11:0];
-      in_q     = snapshot_words[sample][23:12];
+      in_valid          = 1'b1;
+      in_i              = snapshot_words[sample][11:0];
+      in_q              = snapshot_words[sample][23:12];
+      last_sample_cycle = cycle;
       @(negedge clk);
       in_valid = 1'b0;
       repeat (3 + sample % 5) @(negedge clk);
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Sweep settings changed during the capture
+  // --------------------------------------------------------------------------
+
+  // The sweep takes its count as the capture completes. A count of 0
+  // written during the capture ends it with done, no replay and no seed.
+  task automatic sweep_count_cleared();
+    configure_sweep(3);
+    reg_write(SWEEP_CMD, 32'h1);
+    fork
+      play_snapshot();
+      begin
+        repeat (400) @(negedge clk);
+        reg_write(SWEEP_COUNT, 32'h0);
+      end
+    join
+    wait_sweep_done(0);
+    reg_expect(SWEEP_STATUS, 32'h0000_0002, 32'h0000_FF07);
+    reg_expect(STATUS, 32'h0000_0010, 32'h0000_0038);
+    reg_expect(SEED_INFO, 32'h0);
+    reg_write(SEED_CMD, 32'h1, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sweep end to the cycle
+  // --------------------------------------------------------------------------
+
+  // {count, replays, period, seed_info_valid, sweep_done} from the model,
+  // in cycles after the last captured sample's in_valid
+  logic [115:0] timing_words [2];
+
+  // Both pins act two cycles after the clk edge that takes them. The BIST
+  // start edge then meets the sweep's last busy cycle and must be refused,
+  // and the domain leaves ready in the cycle in which done rises, which must
+  // keep the result. A sweep one cycle longer loses its result, and one a
+  // cycle shorter starts BIST.
+  task automatic probe_sweep_end(input int count);
+    longint      done_cycle;
+    logic [31:0] data;
+    logic [7:0]  refused;
+    int          line;
+    int          best;
+    logic [31:0] score;
+
+    line = -1;
+    foreach (timing_words[entry])
+      if (int'(timing_words[entry][115:104]) == count)
+        line = entry;
+    if (line < 0) begin
+      fail($sformatf("no timing line for count %0d", count));
+      return;
+    end
+    expect_equal("model's replay count", timing_words[line][103:96], replays_of(count));
+
+    reg_read(BIST_STATUS, data);
+    refused = data[15:8];
+    configure_sweep(count);
+    start_sweep_capture();
+    done_cycle = last_sample_cycle + longint'(timing_words[line][31:0]);
+    expect_true($sformatf("count %0d: cycle %0d is past the probe for done in cycle %0d",
+                          count, cycle, done_cycle), cycle < done_cycle - 3);
+    while (cycle < done_cycle - 3)
+      @(negedge clk);
+    test_bist_start = 1'b1;
+    rail_pwr_good   = 1'b0;
+    repeat (2) @(negedge clk);
+    test_bist_start = 1'b0;
+
+    // Result while the domain is down
+    reg_expect(SWEEP_STATUS, 32'h0000_0002, 32'h0000_0007);
+    reg_expect(STATUS, 32'h0000_0030, 32'h0000_00F8);
+    reg_expect(BIST_STATUS, {16'h0, refused + 8'h1, 8'h0}, 32'h0000_FF01);
+    best_of(count, best, score);
+    reg_expect(SEED_INFO, {1'b1, 17'h0, 6'(set_of(best)), 8'(best)});
+    reg_expect(SEED_STEP, step_of(best));
+    reg_expect(SEED_SCORE, score);
+    $display("count %0d: SWEEP_STATUS.done in cycle P + %0d", count,
+             done_cycle - last_sample_cycle);
+
+    rail_pwr_good = 1'b1;
+    wait_domain_ready();
+    reg_expect(SEED_INFO, 32'h0);
+  endtask
+
   task automatic test_sweep_edges();
     int count;
 
-    watchdog_cycles = 90_000;
+    watchdog_cycles = 150_000;
     power_on_reset();
     load_coefficients_file();
     reg_write(CTRL, 32'h0000_0001);
@@ -493,4 +578,12 @@
     wait_sweep_done(count);
     check_sweep_results(count, 3);
     check_snapshot();
+
+    sweep_count_cleared();
+
+    // Lane SRAMs are lost with the domain, so they are loaded again
+    $readmemh({CASES, "sweep_timing.hex"}, timing_words);
+    probe_sweep_end(1);
+    load_lane_sets(3);
+    probe_sweep_end(3);
   endtask
