@@ -195,6 +195,12 @@ test-xreset:
 test-sweep-full:
 	SIMULATION="$(SIMULATION)" tests/sweep_full/run.sh
 
+# Every partition port in every cycle of the bench, on the RTL and with each
+# SRAM-wrapper mutant that the sign-off's analysis cannot set aside, and with
+# one mutant that changes a port
+test-mutant-ports:
+	SIMULATION="$(SIMULATION)" tests/mutant_ports/run.sh
+
 # Gate-level checks of the final netlists of both levels: a flush of every
 # scan chain, March C- with faults planted in a top and a partition macro,
 # and the isolation check
@@ -230,7 +236,7 @@ test-kit-macros: hilsar_acq-gds
 # partition first, and the project's own checks
 hilsar_acq-signoff: acq_sweep-signoff
 
-signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
+signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full test-mutant-ports
 	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top
 
 .PHONY: signoff
@@ -239,4 +245,4 @@ signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-fu
 test: test-function test-equivalence test-early test-floorplan test-iso test-xreset
 
 .PHONY: test test-function $(addprefix test-function-,$(LEVELS)) test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
-        test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
+        test-mutant-ports test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
