@@ -316,6 +316,11 @@ The partition keeps the following rules at its ports.
   during a capture, a replay or a sweep is acknowledged without reaching a
   macro, and a read then returns 0.
 - The seed outputs are 0 while ``seed_valid`` is 0.
+- ``bist_men`` is high only while ``bist_en`` is high, and never in the
+  first or the last cycle in which it is high. ``bist_wen``, ``bist_ren``
+  and ``bist_cmp`` are high only with ``bist_men``, and ``bist_cmp`` only
+  with ``bist_ren``. The top's BIST controller keeps this, and the wrappers
+  rely on it for the idle cycle around each change of A_BIST_EN.
 
 1.3 Sweep Timing
 ----------------
