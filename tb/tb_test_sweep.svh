@@ -581,9 +581,10 @@
 
     sweep_count_cleared();
 
-    // Lane SRAMs are lost with the domain, so they are loaded again
     $readmemh({CASES, "sweep_timing.hex"}, timing_words);
     probe_sweep_end(1);
+
+    // Lane SRAMs are lost with the domain, so they are loaded again
     load_lane_sets(3);
     probe_sweep_end(3);
   endtask
