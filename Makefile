@@ -240,3 +240,35 @@ test: test-function test-equivalence test-early test-floorplan test-iso test-xre
 
 .PHONY: test test-function $(addprefix test-function-,$(LEVELS)) test-equivalence test-early test-floorplan test-iso test-xreset test-sweep-full \
         test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The hand-off SDC is written and checked in OpenROAD, the sign-off's own
+# timer. tools/README.rst gives the reasons.
+STA_SESSION := openroad -no_init -no_splash -threads 4 -exit
+
+HANDOFF_MODES := func func_swoff bist shift
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/hilsar_acq/views/hilsar_acq_$(mode).sdc)
+HANDOFF_SDC_INPUTS := $(BUILD)/hilsar_acq/final.def $(BUILD)/hilsar_acq/views/hilsar_acq_slow.spef \
+                      $(BUILD)/acq_sweep/views/acq_sweep.lef $(BUILD)/acq_sweep/views/acq_sweep_slow.lib \
+                      flow/common.tcl flow/hilsar_acq/setup.tcl flow/handoff_sdc.tcl $(call sdc_files,hilsar_acq)
+
+# The stamp hashes the final layout without naming its rule, so that the
+# hand-off never lays anything out. In a whole build the SDC follows the
+# views, and the top's sign-off compares both with the committed copies.
+$(BUILD)/hilsar_acq/stamps/sdc: FORCE
+	$(call write_stamp,$(HANDOFF_SDC_INPUTS),$(STA_SESSION))
+
+$(BUILD)/hilsar_acq/views/hilsar_acq_%.sdc: $(BUILD)/hilsar_acq/stamps/sdc
+	MODE=$* $(STA_SESSION) flow/handoff_sdc.tcl > $(BUILD)/hilsar_acq/sdc_$*.log 2>&1 || (tail -20 $(BUILD)/hilsar_acq/sdc_$*.log; exit 1)
+
+handoff-sdc: $(HANDOFF_SDC)
+
+hilsar_acq-sdc: hilsar_acq-views
+	$(MAKE) --no-print-directory handoff-sdc
+
+hilsar_acq-signoff: hilsar_acq-sdc
+
+.PHONY: handoff-sdc hilsar_acq-sdc
