@@ -271,4 +271,26 @@ hilsar_acq-sdc: hilsar_acq-views
 
 hilsar_acq-signoff: hilsar_acq-sdc
 
-.PHONY: handoff-sdc hilsar_acq-sdc
+# Every view of the signed-off build into build/handoff/, each checked
+# against the sign-off run that read or wrote it
+handoff: handoff-sdc
+	python3 flow/handoff.py --build $(BUILD) --out $(BUILD)/handoff
+
+# The hand-off SDC of every mode timed afresh against the sign-off's slack,
+# then two planted copies that must fail: one with the clk period cut, one
+# that sources a script
+PLANTED_SDC := $(BUILD)/handoff_check/planted
+
+test-handoff-sdc: handoff
+	STA_SESSION="$(STA_SESSION)" python3 flow/check_handoff_sdc.py --handoff $(BUILD)/handoff --out $(BUILD)/handoff_check
+	rm -rf $(PLANTED_SDC) && mkdir -p $(PLANTED_SDC)
+	sed 's/^create_clock -name clk -period 7.142000 /create_clock -name clk -period 6.800000 /' \
+	    $(BUILD)/handoff/sdc/hilsar_acq_func.sdc > $(PLANTED_SDC)/hilsar_acq_func.sdc
+	sed '$$a source /opt/signoff/sdc.tcl' $(BUILD)/handoff/sdc/hilsar_acq_bist.sdc > $(PLANTED_SDC)/hilsar_acq_bist.sdc
+	STA_SESSION="$(STA_SESSION)" python3 flow/check_handoff_sdc.py --handoff $(BUILD)/handoff \
+	    --sdc-dir $(PLANTED_SDC) --modes func bist --out $(PLANTED_SDC) > $(PLANTED_SDC)/result.txt; \
+	    status=$$?; cat $(PLANTED_SDC)/result.txt; test $$status -eq 1 \
+	    && grep -q "^  func slow_1p08V_125C: setup slack" $(PLANTED_SDC)/result.txt \
+	    && grep -q "hilsar_acq_bist.sdc:[0-9]*: runs source" $(PLANTED_SDC)/result.txt
+
+.PHONY: handoff-sdc hilsar_acq-sdc handoff test-handoff-sdc
