@@ -68,6 +68,44 @@ sources.VSS    = [["TopMetal2",  646.92, 1062.94], ["TopMetal2", 1920.60, 1062.9
                   ["TopMetal2", 1283.76,  451.34], ["TopMetal2", 2132.03,  451.34]]
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The top's abstract, timing views and hand-off SDC, as make hilsar_acq-views
+# and make hilsar_acq-sdc build them from the final layout
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq.lef"
+built     = "build/hilsar_acq/views/hilsar_acq.lef"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_slow.lib"
+built     = "build/hilsar_acq/views/hilsar_acq_slow.lib"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_typ.lib"
+built     = "build/hilsar_acq/views/hilsar_acq_typ.lib"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_fast.lib"
+built     = "build/hilsar_acq/views/hilsar_acq_fast.lib"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_func.sdc"
+built     = "build/hilsar_acq/views/hilsar_acq_func.sdc"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_func_swoff.sdc"
+built     = "build/hilsar_acq/views/hilsar_acq_func_swoff.sdc"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_bist.sdc"
+built     = "build/hilsar_acq/views/hilsar_acq_bist.sdc"
+
+[[rebuilt]]
+committed = "views/hilsar_acq/hilsar_acq_shift.sdc"
+built     = "build/hilsar_acq/views/hilsar_acq_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
