@@ -295,6 +295,24 @@ test-handoff-sdc: handoff
 	    && grep -q "^  func slow_1p08V_125C: setup slack" $(PLANTED_SDC)/result.txt \
 	    && grep -q "hilsar_acq_bist.sdc:[0-9]*: runs source" $(PLANTED_SDC)/result.txt
 
+# The hand-off on a linked copy of the build with two planted faults, a
+# view of the top dated before its layout and a partition Liberty unlike
+# the one that the top's run read, which must stop it
+HANDOFF_TEST := $(BUILD)/handoff_test
+
+test-handoff: handoff
+	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/build/signoff
+	cp -as $(abspath $(BUILD))/acq_sweep $(abspath $(BUILD))/hilsar_acq $(HANDOFF_TEST)/build/
+	ln -s $(abspath $(BUILD))/signoff/acq_sweep $(abspath $(BUILD))/signoff/hilsar_acq $(HANDOFF_TEST)/build/signoff/
+	cp --remove-destination $(BUILD)/hilsar_acq/views/hilsar_acq_typ.lib $(HANDOFF_TEST)/build/hilsar_acq/views/
+	touch -r $(BUILD)/hilsar_acq/final.odb -d "-1 hour" $(HANDOFF_TEST)/build/hilsar_acq/views/hilsar_acq_typ.lib
+	cp --remove-destination $(BUILD)/acq_sweep/views/acq_sweep_fast.lib $(HANDOFF_TEST)/build/acq_sweep/views/
+	echo "/* planted */" >> $(HANDOFF_TEST)/build/acq_sweep/views/acq_sweep_fast.lib
+	python3 flow/handoff.py --build $(HANDOFF_TEST)/build --out $(HANDOFF_TEST)/handoff 2> $(HANDOFF_TEST)/errors.txt; \
+	    status=$$?; cat $(HANDOFF_TEST)/errors.txt; test $$status -eq 1 && test ! -e $(HANDOFF_TEST)/handoff \
+	    && grep -q "hilsar_acq_typ.lib: older than the final layout of hilsar_acq" $(HANDOFF_TEST)/errors.txt \
+	    && grep -q "acq_sweep_fast.lib: differs from the file that the hilsar_acq run read" $(HANDOFF_TEST)/errors.txt
+
 # Committed copies of the top's views, which its sign-off holds equal to a
 # fresh build. Only views that name their make target are taken.
 COMMITTED_VIEWS := hilsar_acq.lef $(foreach corner,slow typ fast,hilsar_acq_$(corner).lib) \
@@ -308,4 +326,4 @@ update-views: handoff-sdc
 	    cp $(BUILD)/hilsar_acq/views/$$view views/hilsar_acq/$$view; \
 	done
 
-.PHONY: handoff-sdc hilsar_acq-sdc handoff test-handoff-sdc update-views
+.PHONY: handoff-sdc hilsar_acq-sdc handoff test-handoff-sdc test-handoff update-views

@@ -103,7 +103,12 @@ class Collection:
         self.entries = []
         self.errors = []
 
+    # The runs name built files by their path under build/, wherever the
+    # build folder lies.
     def relative(self, path):
+        inside = os.path.relpath(path, self.build)
+        if not inside.startswith(".."):
+            return os.path.join("build", inside)
         return os.path.relpath(path, REPO_DIR)
 
     def read_by_run(self, destination, source, level):
@@ -357,7 +362,7 @@ def main():
     modified = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=REPO_DIR,
                               capture_output=True, text=True).stdout.split("\n")
     modified = [line[3:] for line in modified if line.strip()]
-    commit_text = commit + (f" with {len(modified)} files modified" if modified else ", as committed")
+    commit_text = commit + (f" with {len(modified)} modified" if modified else ", as committed")
 
     summary = summary_text(runs, commit_text, modified, ir_lines, len(collection.entries) + 3)
     with open(os.path.join(staging, "summary.txt"), "w") as handle:
@@ -384,7 +389,7 @@ def main():
     shutil.rmtree(out_dir, ignore_errors=True)
     os.rename(staging, out_dir)
     print(summary, end="")
-    print(f"Wrote {len(collection.entries) + 2} files to {collection.relative(out_dir)}")
+    print(f"Wrote {len(collection.entries) + 2} files to {os.path.relpath(out_dir, REPO_DIR)}")
     return 0
 
 
