@@ -76,31 +76,31 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	$(SYNTHESIS) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(call partition_views,$(1)) FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $(call partition_libs,$(1)) $(call FLOORPLAN_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	$(LAYOUT) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1)
 
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/2_floorplan.odb $(call partition_libs,$(1)) $(call PLACE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$(LAYOUT) flow/$(1)/place.tcl > $(BUILD)/$(1)/3_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/3_place.log; exit 1)
 
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/3_place.odb $(call partition_libs,$(1)) $(call CTS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$(LAYOUT) flow/$(1)/cts.tcl > $(BUILD)/$(1)/4_cts.log 2>&1 || (tail -20 $(BUILD)/$(1)/4_cts.log; exit 1)
 
 $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/4_cts.odb $(call partition_libs,$(1)) $(call ROUTE_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(LAYOUT) flow/$(1)/route.tcl > $(BUILD)/$(1)/5_route.log 2>&1 || (tail -20 $(BUILD)/$(1)/5_route.log; exit 1)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(call partition_libs,$(1)) $(call ECO_SCRIPTS,$(1)) $(wildcard eco/$(1)/*) $(call sdc_files,$(1)),$(LAYOUT))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/eco
 	$(LAYOUT) flow/$(1)/eco.tcl > $(BUILD)/$(1)/final.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
@@ -147,7 +147,7 @@ STAGES := synth floorplan place cts route eco gds views
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 
-all: views gds
+all: views gds hilsar_acq-upf
 
 .PHONY: all signoff $(STAGES)
 
@@ -233,7 +233,7 @@ test-kit-macros: hilsar_acq-gds
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full
-	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top
+	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf
 
 .PHONY: signoff
 
@@ -244,6 +244,88 @@ test: test-function test-equivalence test-early test-floorplan test-iso test-xre
         test-scan-shift test-bist-netlist test-iso-netlist test-floorplan-top
 
 # ----------------------------------------------------------------------------
+# Timing views of the top against its flat layout
+# ----------------------------------------------------------------------------
+
+# The top's port arcs are timed flat at each corner, on the parasitics that
+# the views were written with and on the sign-off's, and compared with its
+# Liberty views. Two planted faults must fail where the views pass on their
+# own parasitics: one setup arc 0.1 ns later, and the slow view given as the
+# fast one.
+VIEWS_CHECK := $(BUILD)/views_check
+TOP_VIEWS   := $(BUILD)/hilsar_acq/views
+
+test-views:
+	@mkdir -p $(VIEWS_CHECK)
+	for parasitics in views signoff; do \
+	    for corner in slow typ fast; do \
+	        VIEW_CORNER=$$corner VIEW_PARASITICS=$$parasitics $(LAYOUT) flow/view_arcs.tcl \
+	            > $(VIEWS_CHECK)/arcs_$${corner}_$$parasitics.log 2>&1 \
+	            || { tail -20 $(VIEWS_CHECK)/arcs_$${corner}_$$parasitics.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit > $(VIEWS_CHECK)/views_kit.txt; \
+	    status=$$?; tail -1 $(VIEWS_CHECK)/views_kit.txt; exit $$status
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) \
+	    --shift $(TOP_VIEWS)/hilsar_acq_slow.lib in_valid $(VIEWS_CHECK)/shifted_slow.lib
+	! $(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit \
+	    --view slow=$(VIEWS_CHECK)/shifted_slow.lib > $(VIEWS_CHECK)/planted_shift.txt
+	grep -m 2 "^MISS  slow: setup of in_valid" $(VIEWS_CHECK)/planted_shift.txt
+	! $(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs views_kit \
+	    --view fast=$(TOP_VIEWS)/hilsar_acq_slow.lib > $(VIEWS_CHECK)/planted_swap.txt
+	grep -m 2 "^MISS  fast: " $(VIEWS_CHECK)/planted_swap.txt
+	$(PYTHON_EXE) flow/check_views.py $(VIEWS_CHECK) $(TOP_VIEWS) --arcs signoff_kit | tee $(VIEWS_CHECK)/signoff_kit.txt; \
+	    exit $${PIPESTATUS[0]}
+
+.PHONY: test-views
+
+# ----------------------------------------------------------------------------
+# Power intent on the final netlists
+# ----------------------------------------------------------------------------
+
+# The hand-off UPF is the RTL's, with the isolation strategy named in the
+# top's final netlist: the enable net and the gate that clamps each output
+# of the partition.
+$(BUILD)/hilsar_acq/stamps/upf: $(BUILD)/hilsar_acq/final.odb FORCE
+	$(call write_stamp,$(BUILD)/hilsar_acq/final.odb constraints/hilsar_acq.upf flow/common.tcl flow/upf_netlist.tcl,$(LAYOUT))
+
+$(BUILD)/hilsar_acq/hilsar_acq.upf: $(BUILD)/hilsar_acq/stamps/upf
+	$(LAYOUT) flow/upf_netlist.tcl > $(BUILD)/hilsar_acq/upf_netlist.log 2>&1; status=$$?; \
+	    grep "^UPF\|^MISS\|^Error" $(BUILD)/hilsar_acq/upf_netlist.log; exit $$status
+
+hilsar_acq-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
+
+# The layout tool reads the hand-off UPF on both final netlists, and every
+# name that it gives must be found there. The trace must first stop on three
+# faults planted in the database: a clamp made an OR gate, a clamp enabled
+# by another partition output, and a partition output left open. A copy of
+# the UPF with the partition, the enable, the isolation supply and one clamp
+# pin misspelt must fail too.
+UPF_CHECK := $(BUILD)/upf_check
+
+test-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
+	@mkdir -p $(UPF_CHECK)
+	! UPF_FAULT=clamp_or $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/clamp_or.log 2>&1
+	grep "^MISS .* sg13g2_or2_1 .* while isolated" $(UPF_CHECK)/clamp_or.log
+	! UPF_FAULT=enable_moved $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/enable_moved.log 2>&1
+	grep -m 2 "^MISS .* reaches logic before a clamp" $(UPF_CHECK)/enable_moved.log
+	! UPF_FAULT=open_output $(LAYOUT) flow/upf_netlist.tcl > $(UPF_CHECK)/open_output.log 2>&1
+	grep "^MISS .* reaches no clamp" $(UPF_CHECK)/open_output.log
+	sed -e 's/-elements {u_sweep}/-elements {u_swep}/' \
+	    -e 's/\(-isolation_signal *[^ ]*\)/\1_x/' \
+	    -e 's/\(-isolation_supply *\)SS_AO/\1SS_AX/' \
+	    -e '0,/{u_rail\.[^ ]* X}/s/ X}/ Z}/' \
+	    $(BUILD)/hilsar_acq/hilsar_acq.upf > $(UPF_CHECK)/planted.upf
+	! UPF_FILE=$(UPF_CHECK)/planted.upf $(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/planted.log 2>&1
+	grep "^MISS .*u_swep" $(UPF_CHECK)/planted.log
+	grep "^MISS .*isolation signal .*_x " $(UPF_CHECK)/planted.log
+	grep "^MISS .*isolation cell pin .*/Z " $(UPF_CHECK)/planted.log
+	grep "^MISS .*supply set SS_AX " $(UPF_CHECK)/planted.log
+	$(LAYOUT) flow/check_upf.tcl > $(UPF_CHECK)/check_upf.log 2>&1; status=$$?; \
+	    grep "^UPF\|^NOTE\|^MISS\|^Error" $(UPF_CHECK)/check_upf.log; exit $$status
+
+.PHONY: hilsar_acq-upf test-upf
+
 # Hand-off
 # ----------------------------------------------------------------------------
 
