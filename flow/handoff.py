@@ -24,7 +24,7 @@ PARTITION = "acq_sweep"
 LEVELS = [PARTITION, TOP]
 MODES = ["func", "func_swoff", "bist", "shift"]
 VIEW_CORNERS = ["slow", "typ", "fast"]
-UPF = "constraints/hilsar_acq.upf"
+RTL_UPF = "constraints/hilsar_acq.upf"
 
 # Both rails are 1.2 V on a shared VSS. Static drop is linear in current, so
 # the drop at 1.25 times the workload's power is 1.25 times the drop found.
@@ -321,8 +321,10 @@ def main():
         if os.path.exists(sdc):
             errors += sdc_faults(sdc)
 
-    # Power intent and the runs' own reports
-    collection.committed("upf/hilsar_acq.upf", os.path.join(REPO_DIR, UPF), TOP)
+    # Power intent of the final netlist (make hilsar_acq-upf) and of the RTL,
+    # and the runs' own reports
+    collection.newer_than_layout(f"upf/{TOP}.upf", os.path.join(build, TOP, f"{TOP}.upf"), TOP)
+    collection.committed(f"upf/{TOP}_rtl.upf", os.path.join(REPO_DIR, RTL_UPF), TOP)
     for level in LEVELS:
         collection.entries.append((f"signoff/{level}_report.json", runs[level].report_path, level,
                                    f"report of the {level} run"))
