@@ -14,8 +14,9 @@ set output   $view_dir/${level}_$mode.sdc
 
 # The port budgets count from the register nearest the mean clock arrival.
 # That register is chosen at the slow corner alone, as the sign-off chooses
-# it for its setup figures. One chosen at both corners put the func mode's
-# setup slack 21 ps below the sign-off's.
+# it for its setup figures. On the layout of run 13, one chosen at both
+# corners put the func mode's setup slack 21 ps below the sign-off's. The
+# layout is read as DEF, since this session does not run the layout tool.
 read_kit_lefs $extra_lefs
 foreach {corner cell_suffix sram_suffix} $corners {
     if {$corner ne "slow"} {
