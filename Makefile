@@ -52,7 +52,11 @@ CTS_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl
 ROUTE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl
 ECO_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 GDS_SCRIPTS        = flow/gds.py
-VIEWS_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/views.tcl
+VIEWS_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/extract.tcl flow/views.tcl
+
+# The views' parasitics and the hand-off SDC come from OpenROAD, the
+# sign-off's own extractor and timer. tools/README.rst gives the reasons.
+STA_SESSION := openroad -no_init -no_splash -threads 4 -exit
 
 # The top places the partition by its abstract and times it by its views.
 # Early layout of the top may take the partition's floorplan abstract, as in
@@ -112,10 +116,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 	$$(PYTHON_EXE) flow/gds.py $(1) > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
 
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb $(call partition_views,$(1)) FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call partition_libs,$(1)) $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT))
+	$$(call write_stamp,$(BUILD)/$(1)/final.odb $(call partition_libs,$(1)) $(call VIEWS_SCRIPTS,$(1)) $(call sdc_files,$(1)),$(LAYOUT) $(STA_SESSION))
 
-# One session a corner, the slow one last, since it also writes the LEF
+# Parasitics first, then one session a corner, the slow one last, since it
+# also writes the LEF
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
+	LEVEL=$(1) $(STA_SESSION) flow/extract.tcl > $(BUILD)/$(1)/extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/extract.log; exit 1; }
 	for corner in fast typ slow; do \
 	    LEVEL=$(1) VIEW_CORNER=$$$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
@@ -335,9 +342,6 @@ test-upf: $(BUILD)/hilsar_acq/hilsar_acq.upf
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The hand-off SDC is written and checked in OpenROAD, the sign-off's own
-# timer. tools/README.rst gives the reasons.
-STA_SESSION := openroad -no_init -no_splash -threads 4 -exit
 
 HANDOFF_MODES := func func_swoff bist shift
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(BUILD)/hilsar_acq/views/hilsar_acq_$(mode).sdc)

@@ -73,44 +73,7 @@ apply_flow_settings
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The flow's settings give every via the platform's estimate of 2 ohms, and
-# each stage saves it in its database. The views are extracted as the
-# sign-off extracts, with the technology LEF's via resistances put back and
-# the nominal rules' capacitance scaled by 1.12 at the slow corner and 0.88
-# at the fast one. The router's own extraction gave clock-to-output arcs up
-# to 0.3 ns away from the sign-off's.
-set channel [open $tech_lef]
-set cut_layer ""
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-        set layer_name $name
-        set cut_layer ""
-    }
-    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut_layer $layer_name
-    }
-    if {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
-    }
-}
-close $channel
-
-# The scale goes into the capacitance unit, as the sign-off writes it.
-proc scale_spef_capacitance {path scale} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-        error "No capacitance unit of 1 PF in $path"
-    }
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/${level}_$corner.spef
-scale_spef_capacitance $view_dir/${level}_$corner.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+# flow/extract.tcl wrote them as the sign-off extracts the layout.
 read_spef $view_dir/${level}_$corner.spef
 
 # ----------------------------------------------------------------------------
