@@ -246,7 +246,7 @@ test-kit-macros: hilsar_acq-gds
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full test-mutant-ports
-	$(MAKE) test-flat test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf
+	$(MAKE) test-flat test-views test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf
 
 .PHONY: signoff
 
