@@ -23,6 +23,6 @@ gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 
 set die [[ord::get_db_block] getDieArea]
-save_image -width 1600 \
+save_image -width 800 \
     -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
     [stage_file $level $stage png]

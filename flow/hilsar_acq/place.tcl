@@ -55,6 +55,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Isolation clamps
+# ----------------------------------------------------------------------------
+
+# The gates that clamp the partition's outputs are held as synthesized,
+# because the netlist's UPF names each of them as an isolation cell. Timing
+# repair once merged a clamp and the gate after it into one and3.
+set clamps 0
+foreach iterm [[$block findInst u_sweep] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            [$sink getInst] setDoNotTouch 1
+            incr clamps
+        }
+    }
+}
+puts "Isolation clamps held: $clamps"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
