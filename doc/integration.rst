@@ -11,19 +11,29 @@ switched rail VDD_SW. Both rails are 1.2 V on a shared VSS, and the chip
 switches VDD_SW itself. ``clk`` runs at 140 MHz and ``apb_pclk`` at 50 MHz,
 asynchronous to it.
 
-The figures in these notes come from the layouts of the whole sign-off runs
-12 and 13, whose verdict is SIGNOFF OPEN (see the README), and from the
-project's own checks on those layouts. Each figure names the run or the
-make target that gave it.
+The figures in these notes come from one clean build of commit 006e948
+(``make signoff``, then ``make handoff``). Its whole sign-off runs are run
+17 for ``acq_sweep`` and run 18 for ``hilsar_acq``, and the project's own
+checks ran on the same layouts. Each figure names the run or the make
+target that gave it.
+
+The block is not signed off. Run 17 ends in SIGNOFF OPEN on the
+partition's mutant score (25 of 30 mutants caught, 26 needed), and run 18
+in SIGNOFF OPEN on ``levels``, which waits for a partition run that passes.
+Every other check that applies passes in both runs. The power intent of the
+final netlist could not be written for the top's layout of run 18 (Section
+6.1), so ``make handoff`` stopped for this build.
 
 2 Hand-off Views
 ================
 
-``make handoff`` collects the views of the signed-off build into
-``build/handoff/``. Each file is held to the layout that the sign-off runs
-judged, and ``MANIFEST.tsv`` gives its SHA-256, its source and how it was
-matched. The files are listed below, with LEVEL for ``hilsar_acq`` and
-``acq_sweep``.
+``make handoff`` collects the views of the build into ``build/handoff/``.
+Each file is held to the layout that the sign-off runs judged, and
+``MANIFEST.tsv`` gives its SHA-256, its source and how it was matched. For
+runs 17 and 18 the hand-off stopped on the missing power intent of the
+final netlist (Section 6.1) and wrote no folder. The files that
+``flow/handoff.py`` collects are listed below, with LEVEL for
+``hilsar_acq`` and ``acq_sweep``.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +66,10 @@ matched. The files are listed below, with LEVEL for ``hilsar_acq`` and
      - ``flow/handoff_sdc.tcl``
    * - ``upf/hilsar_acq.upf``
      - Power intent of the final netlist (Section 6.1)
-     - ``flow/upf_netlist.tcl``
+     - ``make hilsar_acq-upf``
+   * - ``upf/hilsar_acq_rtl.upf``
+     - Power intent of the RTL (Section 6.1)
+     - ``constraints/hilsar_acq.upf``, as committed
    * - ``ir/LEVEL_RAIL.voltage.csv``, ``.log``, ``ir/RAIL.txt``
      - Static IR drop of each rail
      - the sign-off's IR analysis
@@ -73,11 +86,15 @@ matched. The files are listed below, with LEVEL for ``hilsar_acq`` and
 3.1 Libraries
 -------------
 
-``flow/views.tcl`` writes each level's Liberty model in a session of its own
-for each corner, on the final layout and the parasitics that the level's
-sign-off extracted from it. The top's model holds the partition through the
-partition's model of the same corner. The libraries behind each corner are
-listed below.
+``flow/extract.tcl`` reads each level's final DEF with the technology
+LEF's via resistances and extracts it in OpenROAD, with the sign-off's
+extractor and rules. The SPEF that it writes equals the sign-off's byte for
+byte, apart from the date. The rules are nominal, so the slow and fast
+corners scale every capacitance by 1.12 and 0.88 through the SPEF's unit,
+as the sign-off does. ``flow/views.tcl`` then writes each level's Liberty
+model in a session of its own for each corner, on the final layout and that
+SPEF. The top's model holds the partition through the partition's model of
+the same corner. The libraries behind each corner are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -90,30 +107,33 @@ listed below.
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``*_slow_1p08V_125C``
-     - ``slow_1p08V_125C.spef``
+     - ``LEVEL_slow.spef``, x 1.12
    * - typ
      - ``sg13g2_stdcell_typ_1p20V_25C``
      - ``*_typ_1p20V_25C``
-     - ``typ_1p20V_25C.spef``
+     - ``LEVEL_typ.spef``, x 1
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``*_fast_1p32V_m55C``
-     - ``fast_1p32V_m40C.spef``
+     - ``LEVEL_fast.spef``, x 0.88
 
 The flow and the models read the standard-cell Liberty of the PDK
 (``libs.ref/sg13g2_stdcell``, revision 0.1.4). The sign-off reads the flow
 platform's copy, revision 0.1.3, whose tables differ for about ten cells
 (``a21oi``, ``a22oi``, ``nand4``, ``nor4``, ``o21ai`` and the reset and scan
-flops). Both read the same SRAM Liberty. Timed flat with revision 0.1.3, the
-top's port arcs differ from its models by up to 32 ps on functional ports
-and 85 ps on scan ports, both at the slow corner (``make test-views`` with
-``VIEW_CELL_LIBERTY=platform``).
+flops). Both read the same SRAM Liberty. Timed flat with revision 0.1.3,
+the top's port arcs differed from its models by up to 32 ps on functional
+ports and 85 ps on scan ports, both at the slow corner (``make test-views``
+with ``VIEW_CELL_LIBERTY=platform`` on the layouts of runs 12 and 13). This
+comparison was not repeated on the layouts of runs 17 and 18.
 
-Models written before a sign-off run holds the layout are extracted by the
-router and serve floorplanning only. Such models of the layouts of runs 12
-and 13 were up to 0.31 ns away from flat timing at the slow corner, because
-the sign-off scales capacitance by corner and reads the technology LEF's
-via resistance.
+The models need no sign-off run, and models written on any final layout
+carry the sign-off's parasitics. The router's own extraction is not used.
+It gave 3% more capacitance than the sign-off's, split otherwise between
+coupling and ground, and port arcs up to 20 ps away from flat timing on
+functional ports and 67 ps on scan ports. The first models, on a via
+resistance estimated at 2 ohms and without the corner scales, were up to
+0.31 ns away at the slow corner.
 
 3.2 Contents of the Arcs
 ------------------------
@@ -147,17 +167,23 @@ hold check, and the chip's constraints should do the same.
 
 ``make test-views`` times every port arc of ``hilsar_acq`` on both final
 netlists at each corner, one corner a session, with the models'
-constraints, and reads the same arcs out of the models. An arc passes within
-3 ps plus 0.3% of its value. Input arcs are read at their first table entry,
-so they carry no interpolation error. Output arcs are read between the first
-two load points, where the curvature of the tables keeps the error under
-1 ps. Arcs through the partition carry the partition model's own error,
-which was 5.7 ps on a 5 ns arc. The tolerance leaves a margin of about 3 on
-that. A driving cell left in the constraints moves every clock-to-output arc
-by 18 to 68 ps (timed flat with the drivers kept), more than the tolerance
-at every corner. The worst differences, model minus flat, are listed below,
-for the models that the present ``flow/views.tcl`` writes on the layouts and
-parasitics of runs 12 and 13.
+constraints, and reads the same arcs out of the models. It times them twice,
+on the SPEF that the models were written with and on the sign-off's, and
+both comparisons must pass. An arc passes within 3 ps plus 0.3% of its
+value. Input arcs are read at their first table entry, so they carry no
+interpolation error. Output arcs are read between the first two load
+points, where the curvature of the tables keeps the error under 1 ps. Arcs
+through the partition carry the partition model's own error, and the
+largest difference is one of them, +5.8 ps on the 5.02 ns clock-to-output
+arc of ``test_scan_out[5]`` at the slow corner, where the tolerance is
+18 ps. A driving cell left in the constraints moved every clock-to-output
+arc by 18 to 68 ps (timed flat with the drivers kept, on the layouts of
+runs 12 and 13), more than the tolerance at every corner.
+
+The worst differences, model minus flat, on the layouts of runs 17 and 18
+and the sign-off's parasitics, are listed below (``make test-views``). The
+models' own SPEF gives the same figures, because it differs from the
+sign-off's only in its date.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +196,19 @@ parasitics of runs 12 and 13.
      - Clock to output, early
    * - slow
      - -0.3 ps
-     - +0.3 ps
-     - +5.7 ps
-     - -4.2 ps
+     - +0.4 ps
+     - +5.8 ps
+     - -3.7 ps
    * - typ
      - -0.3 ps
      - +0.4 ps
-     - +1.1 ps
-     - -2.0 ps
+     - +1.0 ps
+     - -1.9 ps
    * - fast
-     - -0.1 ps
-     - +0.2 ps
-     - +0.9 ps
-     - -1.4 ps
+     - -0.2 ps
+     - +0.3 ps
+     - +0.8 ps
+     - -1.2 ps
 
 Each corner compares 160 setup, 154 hold and 144 clock-to-output arcs of
 each kind. The target also shows the comparison fail on a setup arc moved by
@@ -193,8 +219,8 @@ each kind. The target also shows the comparison fail on a setup arc moved by
 
 The chip's tree drives ``clk`` and ``apb_pclk`` at the north edge. The block's
 own trees reach its registers and SRAMs after the insertion delays listed
-below, nominal, from ``make test-views`` on the layouts of runs 12 and 13.
-They equal the models' clock tree arcs.
+below, nominal, from ``make test-views`` on the layouts of runs 17 and 18.
+The earliest and latest equal the models' clock tree arcs within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -207,43 +233,48 @@ They equal the models' clock tree arcs.
      - Latest
    * - ``clk``
      - slow
-     - 1.812 ns
-     - 2.424 ns
-     - 2.601 ns
+     - 1.717 ns
+     - 2.334 ns
+     - 2.532 ns
    * - ``clk``
      - typ
-     - 1.163 ns
-     - 1.550 ns
-     - 1.647 ns
+     - 1.102 ns
+     - 1.496 ns
+     - 1.636 ns
    * - ``clk``
      - fast
-     - 0.794 ns
-     - 1.058 ns
-     - 1.133 ns
+     - 0.751 ns
+     - 1.021 ns
+     - 1.137 ns
    * - ``apb_pclk``
      - slow
-     - 0.337 ns
-     - 0.345 ns
-     - 0.353 ns
+     - 0.365 ns
+     - 0.375 ns
+     - 0.383 ns
    * - ``apb_pclk``
      - typ
-     - 0.217 ns
-     - 0.225 ns
-     - 0.231 ns
+     - 0.232 ns
+     - 0.240 ns
+     - 0.246 ns
    * - ``apb_pclk``
      - fast
-     - 0.153 ns
-     - 0.160 ns
-     - 0.166 ns
+     - 0.161 ns
+     - 0.167 ns
+     - 0.172 ns
 
 The chip's tree should balance the block's clock pins to the mean insertion
 delay, so that the block's registers are clocked with the chip's own. The
-earliest arrivals of ``clk`` are the SRAMs, which are tapped about 0.5 ns
-ahead of their registers by design. The port budgets (2.9 ns on the west and
-east edges and the other ``clk`` ports, 10 ns on APB) count from the mean
-clock arrival at the top's registers. On its flops ``make test-flat`` gives
-that mean as 2.720 ns, late at the slow corner, and 1.036 ns, early at the
-fast corner, both derated.
+earliest arrivals of ``clk`` are the SRAMs, which are tapped ahead of their
+registers by design, 0.52 ns in the top and 0.49 ns in the partition at
+the slow corner (``make test-flat``). The port budgets (2.9 ns on the west
+and east edges and the other ``clk`` ports, 10 ns on APB) count from the
+mean clock arrival at the top's registers. On its flops ``make test-flat``
+gives that mean as 2.634 ns, late at the slow corner, and 1.008 ns, early
+at the fast corner, both derated.
+
+``make test-flat`` times both levels flat in every mode at the slow and fast
+corners, on the netlists and parasitics of runs 17 and 18, and passes. Its
+worst setup slack is +0.214 ns and its worst hold slack +0.042 ns.
 
 5 Supplies and Power
 ====================
@@ -281,37 +312,66 @@ and three over the partition.
 ---------------------
 
 The power of each rail at the typical corner is listed below. With the
-sweep running, it is the sign-off's figure on the bench's workload run
-(run 13 for the top, run 12 for the partition). With VDD_SW off it is an
-estimate, from run 13's power of each instance, less the top's branch of
-the sweep clock behind its gate (0.04 mW). The SRAM share rests on the
+sweep running, it is the sign-off's figure on the bench's workload run.
+VSS carries run 18's total, VDD_SW run 17's, and VDD_AO their difference.
+With VDD_SW off it is an estimate, from run 18's power of each instance.
+It sums the top's instances, less the sweep clock's gate
+``u_rail.u_sw_clock_gate`` and the buffer that it drives into the partition
+(0.04 mW together), which stop with the rail. The SRAM share rests on the
 kit's SRAM Liberty and is an estimate too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - Rail
      - Sweep running
      - VDD_SW off (estimate)
-     - Static IR drop (limit)
    * - VDD_AO
-     - 22.69 mW
-     - 22.6 mW
-     - 0.077% (1.0%)
+     - 22.49 mW
+     - 22.45 mW
    * - VDD_SW
      - 16.35 mW
      - 0
-     - 0.012% top, 0.024% partition (1.0%, 0.6%)
    * - VSS
-     - 39.04 mW
-     - 22.6 mW
-     - 0.096% top, 0.041% partition (1.0%, 0.6%)
+     - 38.84 mW
+     - 22.45 mW
 
-The drops are those of runs 12 and 13 at the workload's power. The block's
-share of the requirement's 2% at 1.25 times that power is 1.6% at the
-workload's power, 1.0% in the top and 0.6% in the partition, and the chip's
-grid takes the rest.
+The static IR drop of each rail at the workload's power is listed below for
+each level at its worst point. The drops of the two levels add, and their
+sum at 1.25 times the power must stay within the requirement's 2% of the
+supply. The figures come from the voltage maps of runs 17 and 18, which
+``make handoff`` adds up in ``ir/RAIL.txt``. Since the hand-off of this
+build stopped, the sums were taken with the same functions of
+``flow/handoff.py`` on the two runs' maps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - ``hilsar_acq``
+     - ``acq_sweep``
+     - Sum at 1.25 times
+     - Limit
+   * - VDD_AO
+     - 0.069%
+     - none
+     - 0.086%
+     - 2%
+   * - VDD_SW
+     - 0.012%
+     - 0.024%
+     - 0.044%
+     - 2%
+   * - VSS
+     - 0.087%
+     - 0.041%
+     - 0.160%
+     - 2%
+
+The 2% at 1.25 times the power is 1.6% at the workload's power. The
+sign-off runs hold the top to 1.0% of it and the partition to 0.6%.
 
 6 Power Intent and Rail Sequence
 ================================
@@ -323,7 +383,8 @@ The power intent declares PD_AO on VDD_AO and PD_SW on VDD_SW, with one
 isolation strategy that clamps every output of ``u_sweep`` to 0 in the
 always-on logic. The clamps are ordinary gates of the top, which the
 strategy names by ``set_isolation -instance``, so no tool has to insert
-isolation cells. The power intent is kept in the two files listed below.
+isolation cells. The power intent is kept in the two files listed below,
+which the hand-off holds under ``upf/``.
 
 .. list-table::
    :header-rows: 1
@@ -331,14 +392,16 @@ isolation cells. The power intent is kept in the two files listed below.
 
    * - File
      - Contents
-   * - ``constraints/hilsar_acq.upf``
-     - Power intent of the RTL. The strategy names the twelve ``acq_clamp``
-       instances ``u_rail/u_clamp_*`` and their enable ``u_rail/iso_open``,
-       which is low while the partition is isolated.
-   * - ``build/hilsar_acq/hilsar_acq.upf``
+   * - ``upf/hilsar_acq_rtl.upf``
+     - Power intent of the RTL, a copy of ``constraints/hilsar_acq.upf``.
+       The strategy names the twelve ``acq_clamp`` instances
+       ``u_rail/u_clamp_*`` and their enable ``u_rail/iso_open``, which is
+       low while the partition is isolated.
+   * - ``upf/hilsar_acq.upf``
      - Power intent of the final netlist, which the chip's tools read with
-       the hand-off netlist. The strategy names the gate that clamps each
-       of the 166 partition outputs and the net of their enable.
+       the hand-off netlist (``make hilsar_acq-upf``). The strategy names
+       the gate that clamps each of the 166 partition outputs and the net
+       of their enable.
 
 ``make hilsar_acq-upf`` writes the second file with ``flow/upf_netlist.tcl``
 from the first and the top's final database, so it is written again for
@@ -354,8 +417,18 @@ buffers and inverters, which becomes the isolation signal. The script stops
 without writing the file when an output reaches a port, a flop, other logic
 or nothing before its clamp.
 
-The clamps of the top's final layout built at commit a544df3, which no
-sign-off run holds yet, are listed below (``make hilsar_acq-upf``).
+On the top's layout of run 18 the script stops at ``seed_score[22]``. A
+layout step after placement merged that output's clamp with the register
+file's gate behind it into one ``sg13g2_and3_2`` (``remap4860``) of the
+data, the clamp enable and ``u_rail.domain_ready``, so the output reaches
+logic before any clamp. The gate still gives 0 while the partition is
+isolated, and ``make test-iso-netlist`` passes on the final netlists of runs
+17 and 18. No file was written for that layout, so ``make test-upf`` did
+not run and the hand-off stopped.
+
+The clamps of the last layout for which the file was written, the top's
+final layout built at commit a544df3, are listed below (``make
+hilsar_acq-upf``).
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +533,7 @@ low while ``test_mode`` is high, so VDD_SW stays on through scan.
 Scan shifts with ``test_mode`` and ``test_scan_en`` at 1, at 25 MHz (40 ns)
 on both ``clk`` and ``apb_pclk``. Chains 4 to 7 leave the partition through
 its clamps, which ``test_mode`` holds open. The chains and their lengths on
-the final netlists of runs 12 and 13 (``make test-scan-shift``) are listed
+the final netlists of runs 17 and 18 (``make test-scan-shift``) are listed
 below.
 
 .. list-table::
@@ -525,7 +598,7 @@ A run goes as follows.
 5. Reload the coefficients, which BIST overwrites.
 
 A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, on the final netlists
-of runs 12 and 13 (``make test-bist-netlist``).
+of runs 17 and 18 (``make test-bist-netlist``).
 
 8 Checks for the Chip
 =====================
@@ -536,10 +609,11 @@ them:
 - The rail sequence of Section 6.3, in the chip's power controller and its
   verification, because the block cannot see VDD_SW.
 - The power intent of the final netlist as the chip's tools read it, on
-  the hand-off netlist. ``make test-upf`` passes on the layout of Section
-  6.1, but the layout tool's reader leaves the points of Section 6.2
-  unchecked. OpenROAD's own UPF reader stops at the first line, since it
-  knows no supply sets or power states.
+  the hand-off netlist. ``make test-upf`` passed on the layout of commit
+  a544df3 and has not run on that of run 18 (Section 6.1), and the layout
+  tool's reader leaves the points of Section 6.2 unchecked. OpenROAD's own
+  UPF reader stops at the first line, since it knows no supply sets or
+  power states.
 - The partition's boundary on the chip's grid. The chip's TopMetal2 straps
   must reach the five feed points of each rail in Section 5.1, carry VDD_SW
   only over the partition, and keep the chip's drop within its share.
