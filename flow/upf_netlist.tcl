@@ -220,12 +220,14 @@ switch $fault {
     "" {}
     clamp_or {
         lassign [first_clamp sg13g2_and2_1] output sink
+        [$sink getInst] setDoNotTouch 0
         [$sink getInst] swapMaster [[ord::get_db] findMaster sg13g2_or2_1]
         puts "Fault: [[$sink getInst] getName] made an OR gate"
     }
     enable_moved {
         lassign [first_clamp sg13g2_and2_1] output sink
         set clamp [$sink getInst]
+        $clamp setDoNotTouch 0
         foreach term [input_terms $clamp] {
             if {$term ne $sink} {
                 set other [lindex [first_clamp sg13g2_nor2b_1] 0]
@@ -237,6 +239,7 @@ switch $fault {
     }
     open_output {
         lassign [first_clamp sg13g2_and2_1] output sink
+        [$sink getInst] setDoNotTouch 0
         $output disconnect
         puts "Fault: $partition/[[$output getMTerm] getName] disconnected"
     }
