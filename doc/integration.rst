@@ -22,7 +22,10 @@ partition's mutant score (25 of 30 mutants caught, 26 needed), and run 18
 in SIGNOFF OPEN on ``levels``, which waits for a partition run that passes.
 Every other check that applies passes in both runs. The power intent of the
 final netlist could not be written for the top's layout of run 18 (Section
-6.1), so ``make handoff`` stopped for this build.
+6.1), so ``make handoff`` stopped for that build. The top's placement now
+holds the clamps through repair (commit 3525528), and on that layout the
+file is written and ``make test-upf`` passes. The hand-off of that layout
+has not been made yet.
 
 2 Hand-off Views
 ================
@@ -424,7 +427,10 @@ data, the clamp enable and ``u_rail.domain_ready``, so the output reaches
 logic before any clamp. The gate still gives 0 while the partition is
 isolated, and ``make test-iso-netlist`` passes on the final netlists of runs
 17 and 18. No file was written for that layout, so ``make test-upf`` did
-not run and the hand-off stopped.
+not run and the hand-off stopped. The top's placement now marks the 166
+gates on the partition's outputs dont_touch before any repair (commit
+3525528). On the layout built so, every output reaches a clamp of its own
+and ``make test-upf`` passes.
 
 The clamps of the last layout for which the file was written, the top's
 final layout built at commit a544df3, are listed below (``make

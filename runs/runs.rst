@@ -182,3 +182,63 @@ ones.
      - 0 (deck)
      - 54.9%
      - 12_assertion_reruns.rst
+   * - 14
+     - ``acq_sweep``, one SRAM wrapper
+     - sign-off, open on mutants
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 14_closure_runs.rst
+   * - 15
+     - ``hilsar_acq``, views on the router's extraction
+     - sign-off, fail on record
+     - +0.588
+     - 0
+     - +0.065
+     - 0
+     - 0 (deck)
+     - 54.7%
+     - 14_closure_runs.rst
+   * - 16
+     - ``hilsar_acq``, views on the sign-off's extraction
+     - sign-off timing only
+     - +0.710
+     - 0
+     - +0.087
+     - 0
+     - n/a
+     - n/a
+     - 14_closure_runs.rst
+   * - 17
+     - ``acq_sweep``, clean build of 006e948
+     - sign-off, open on mutants (25 of 30)
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 14_closure_runs.rst
+   * - 18
+     - ``hilsar_acq``, clean build of 006e948
+     - sign-off, open on levels
+     - +0.710
+     - 0
+     - +0.087
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 14_closure_runs.rst
+   * - 19
+     - ``hilsar_acq``, clamps held through repair
+     - sign-off up to DRC, not finished
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - not finished
+     - 54.6%
+     - 14_closure_runs.rst
