@@ -11,32 +11,38 @@ switched rail VDD_SW. Both rails are 1.2 V on a shared VSS, and the chip
 switches VDD_SW itself. ``clk`` runs at 140 MHz and ``apb_pclk`` at 50 MHz,
 asynchronous to it.
 
-The figures in these notes come from one clean build of commit 006e948
-(``make signoff``, then ``make handoff``). Its whole sign-off runs are run
-17 for ``acq_sweep`` and run 18 for ``hilsar_acq``, and the project's own
-checks ran on the same layouts. Each figure names the run or the make
-target that gave it.
+Most figures in these notes come from one clean build of commit 006e948,
+whose whole sign-off runs are run 17 for ``acq_sweep`` and run 18 for
+``hilsar_acq``. The top was then laid out again at commit 3525528, in the
+working build with run 17's partition, to hold the isolation clamps through
+repair (Section 6.1). The power intent of the final netlist and the scan,
+BIST and isolation checks (Sections 6 and 7) are given for that layout. Run
+19, the top's whole sign-off run on it, stopped while DRC was running and
+wrote no report, and ``make test-flat``, ``make test-views`` and ``make
+handoff`` were not run on it. The power, IR drop, timing model and flat
+timing figures therefore belong to run 18's layout. Each figure names the
+run, layout or make target that gave it.
 
 The block is not signed off. Run 17 ends in SIGNOFF OPEN on the
 partition's mutant score (25 of 30 mutants caught, 26 needed), and run 18
 in SIGNOFF OPEN on ``levels``, which waits for a partition run that passes.
-Every other check that applies passes in both runs. The power intent of the
-final netlist could not be written for the top's layout of run 18 (Section
-6.1), so ``make handoff`` stopped for that build. The top's placement now
-holds the clamps through repair (commit 3525528), and on that layout the
-file is written and ``make test-upf`` passes. The hand-off of that layout
-has not been made yet.
+Every other check that applies passes in both runs. On run 18's layout,
+timing repair had merged one clamp with the gate behind it. The flow now
+holds the clamps (Section 6.1), and on the layout of commit 3525528 the
+netlist's power intent is written and ``make test-upf`` passes. No hand-off
+has been made of that layout yet, because it has no finished sign-off run.
 
 2 Hand-off Views
 ================
 
 ``make handoff`` collects the views of the build into ``build/handoff/``.
 Each file is held to the layout that the sign-off runs judged, and
-``MANIFEST.tsv`` gives its SHA-256, its source and how it was matched. For
-runs 17 and 18 the hand-off stopped on the missing power intent of the
-final netlist (Section 6.1) and wrote no folder. The files that
-``flow/handoff.py`` collects are listed below, with LEVEL for
-``hilsar_acq`` and ``acq_sweep``.
+``MANIFEST.tsv`` gives its SHA-256, its source and how it was matched. No
+hand-off folder has been written yet. For runs 17 and 18 the hand-off
+stopped on the missing power intent of the final netlist (Section 6.1), and
+the top's later layout has no finished sign-off run to hold the files to.
+The files that ``flow/handoff.py`` collects are listed below, with LEVEL
+for ``hilsar_acq`` and ``acq_sweep``.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +221,9 @@ sign-off's only in its date.
 
 Each corner compares 160 setup, 154 hold and 144 clock-to-output arcs of
 each kind. The target also shows the comparison fail on a setup arc moved by
-0.1 ns and on the slow model given as the fast one.
+0.1 ns and on the slow model given as the fast one. The top's models were
+written again on its layout of commit 3525528, and ``make test-views`` has
+not run on them.
 
 4 Clocks and Insertion Delay
 ============================
@@ -344,7 +352,7 @@ The static IR drop of each rail at the workload's power is listed below for
 each level at its worst point. The drops of the two levels add, and their
 sum at 1.25 times the power must stay within the requirement's 2% of the
 supply. The figures come from the voltage maps of runs 17 and 18, which
-``make handoff`` adds up in ``ir/RAIL.txt``. Since the hand-off of this
+``make handoff`` adds up in ``ir/RAIL.txt``. Since the hand-off of that
 build stopped, the sums were taken with the same functions of
 ``flow/handoff.py`` on the two runs' maps.
 
@@ -420,21 +428,19 @@ buffers and inverters, which becomes the isolation signal. The script stops
 without writing the file when an output reaches a port, a flop, other logic
 or nothing before its clamp.
 
-On the top's layout of run 18 the script stops at ``seed_score[22]``. A
-layout step after placement merged that output's clamp with the register
-file's gate behind it into one ``sg13g2_and3_2`` (``remap4860``) of the
-data, the clamp enable and ``u_rail.domain_ready``, so the output reaches
-logic before any clamp. The gate still gives 0 while the partition is
-isolated, and ``make test-iso-netlist`` passes on the final netlists of runs
-17 and 18. No file was written for that layout, so ``make test-upf`` did
-not run and the hand-off stopped. The top's placement now marks the 166
+On the top's layout of run 18 the script stopped at ``seed_score[22]``.
+Timing repair had merged that output's clamp with the register file's gate
+behind it into one ``sg13g2_and3_2`` (``remap4860``) of the data, the clamp
+enable and ``u_rail.domain_ready``, so the output reached logic before any
+clamp. The gate still gave 0 while the partition was isolated, and ``make
+test-iso-netlist`` passed on the final netlists of runs 17 and 18, but no
+file was written for that layout. The top's placement now marks the 166
 gates on the partition's outputs dont_touch before any repair (commit
-3525528). On the layout built so, every output reaches a clamp of its own
-and ``make test-upf`` passes.
+3525528). Repair can still place buffers and delay cells ahead of a clamp,
+and the script follows them.
 
-The clamps of the last layout for which the file was written, the top's
-final layout built at commit a544df3, are listed below (``make
-hilsar_acq-upf``).
+The clamps of the top's layout of commit 3525528 are listed below (``make
+hilsar_acq-upf``). Every one of the 166 outputs reaches a clamp of its own.
 
 .. list-table::
    :header-rows: 1
@@ -449,20 +455,27 @@ hilsar_acq-upf``).
      - A (157), B (1)
      - the other input, high while open
      - 158
-     - 6
+     - 3
    * - ``sg13g2_nor2b_1``
      - B_N
      - A, low while open
-     - 8
+     - 6
+     - 1
+   * - ``sg13g2_nor2b_2``
+     - B_N
+     - A, low while open
+     - 2
      - 0
 
-The six delay cells (``sg13g2_dlygate4sd2_1`` and ``sd3_1``) were placed by
-hold repair, and six other outputs pass a buffer ahead of their clamp. The
-enable net is ``u_rail._001_``, the output of the NOR gate ``u_rail._078_``
-of ``u_rail.iso_open_q`` and ``test_mode``. The netlist's strategy
-therefore isolates while that net is high, where the RTL's isolates while
-``u_rail/iso_open`` is low. Synthesis names the net and the gates, so the
-names change with every synthesis of the top.
+The four delay cells (two ``sg13g2_dlygate4sd1_1`` and two ``sd2_1``) were
+placed by hold repair, and five other outputs pass a buffer ahead of their
+clamp. The enable net is ``u_rail._001_``, the output of the NOR gate
+``u_rail._078_`` (``sg13g2_nor2_2``) of ``u_rail.iso_open_q`` and
+``test_mode``. The netlist's strategy therefore isolates while that net is
+high, where the RTL's isolates while ``u_rail/iso_open`` is low. Synthesis
+names the net and the gates, so the names change with every synthesis of
+the top. ``make test-iso-netlist`` passes on the final netlists of run 17
+and of this layout.
 
 6.2 Reading the Power Intent
 ----------------------------
@@ -480,7 +493,12 @@ the reading fail on a copy of the file with the partition, the enable, the
 isolation supply and one clamp pin misspelt. The RTL's power intent is not
 read on the netlists, because it names RTL objects. Its supplies, domains
 and power states are read in the netlist's file, which holds them
-unchanged.
+unchanged. The planted faults first release the dont_touch of the gate that
+they change.
+
+On the top's layout of commit 3525528, ``make test-upf`` passed on the
+netlists that runs 17 and 19 exported, and each planted fault failed as
+intended.
 
 The layout tool's reader leaves the following unchecked:
 
@@ -539,8 +557,8 @@ low while ``test_mode`` is high, so VDD_SW stays on through scan.
 Scan shifts with ``test_mode`` and ``test_scan_en`` at 1, at 25 MHz (40 ns)
 on both ``clk`` and ``apb_pclk``. Chains 4 to 7 leave the partition through
 its clamps, which ``test_mode`` holds open. The chains and their lengths on
-the final netlists of runs 17 and 18 (``make test-scan-shift``) are listed
-below.
+the final netlists of run 17 and of the top's layout of commit 3525528
+(``make test-scan-shift``) are listed below. Runs 17 and 18 gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +622,8 @@ A run goes as follows.
 5. Reload the coefficients, which BIST overwrites.
 
 A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, on the final netlists
-of runs 17 and 18 (``make test-bist-netlist``).
+of run 17 and of the top's layout of commit 3525528 (``make
+test-bist-netlist``), as on those of runs 17 and 18.
 
 8 Checks for the Chip
 =====================
@@ -615,11 +634,10 @@ them:
 - The rail sequence of Section 6.3, in the chip's power controller and its
   verification, because the block cannot see VDD_SW.
 - The power intent of the final netlist as the chip's tools read it, on
-  the hand-off netlist. ``make test-upf`` passed on the layout of commit
-  a544df3 and has not run on that of run 18 (Section 6.1), and the layout
-  tool's reader leaves the points of Section 6.2 unchecked. OpenROAD's own
-  UPF reader stops at the first line, since it knows no supply sets or
-  power states.
+  the hand-off netlist. ``make test-upf`` passed on the top's layout of
+  commit 3525528 (Section 6.2), and the layout tool's reader leaves the
+  points of Section 6.2 unchecked. OpenROAD's own UPF reader stops at the
+  first line, since it knows no supply sets or power states.
 - The partition's boundary on the chip's grid. The chip's TopMetal2 straps
   must reach the five feed points of each rail in Section 5.1, carry VDD_SW
   only over the partition, and keep the chip's drop within its share.
