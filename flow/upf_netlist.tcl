@@ -239,7 +239,6 @@ switch $fault {
     }
     open_output {
         lassign [first_clamp sg13g2_and2_1] output sink
-        [$sink getInst] setDoNotTouch 0
         $output disconnect
         puts "Fault: $partition/[[$output getMTerm] getName] disconnected"
     }
