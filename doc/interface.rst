@@ -321,6 +321,12 @@ The partition keeps the following rules at its ports.
   and ``bist_cmp`` are high only with ``bist_men``, and ``bist_cmp`` only
   with ``bist_ren``. The top's BIST controller keeps this, and the wrappers
   rely on it for the idle cycle around each change of A_BIST_EN.
+- A write or read command with ``bist_men`` low reaches no macro: each
+  wrapper passes ``bist_men`` to its macro's A_BIST_MEN, which gates the
+  access, and loads its read register only on a read with ``bist_men``. The
+  top's controller never sends such a command; the partition's own bench
+  drives one at the partition's ports and checks that the macros keep
+  their words.
 
 1.3 Sweep Timing
 ----------------
