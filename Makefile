@@ -190,6 +190,8 @@ test-floorplan: acq_sweep-place
 test-floorplan-top: hilsar_acq-gds
 	LEVEL=hilsar_acq STAGE=3_place openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 	LEVEL=hilsar_acq STAGE=6_final openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	! LEVEL=hilsar_acq STAGE=6_final CHECK_FAULT=clamp_cut openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(BUILD)/floorplan_clamp_fault.log 2>&1 \
+	    || { echo "test-floorplan-top: a partition output cut from its clamp passed"; exit 1; }
 
 # Four-state checks of the project's own: isolation with VDD_SW off, and no
 # control output unknown after reset

@@ -130,6 +130,20 @@ switch $fault {
         [[$block findInst $flop] findITerm SCD] disconnect
         puts "FAULT cut the scan input of $flop"
     }
+    clamp_cut {
+        foreach iterm [[lindex $hard_blocks 0] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        puts "FAULT cut [[$load getInst] getName] from [[$iterm getMTerm] getName]"
+                        break
+                    }
+                }
+                break
+            }
+        }
+    }
     utilization {
         set target_util 0.40
         puts "FAULT set the utilization target to 40%"
@@ -674,29 +688,45 @@ if {$reached != $scan_flop_count || $widest > $max_fanout} {
 # ----------------------------------------------------------------------------
 
 # Each partition output drives one clamp gate beside the partition's pin
-# edge, within the strip fenced for them.
+# edge, within the strip fenced for them, or one hold cell there ahead of
+# its clamp. Antenna diodes on the net are no clamps and are not counted.
 foreach inst $hard_blocks {
     set edge [lindex [box_um [$inst getBBox]] 3]
     set far 0
     set count 0
+    set outputs 0
+    set shared {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
+        incr outputs
+        set loads 0
         foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                incr count
-                set y [um [lindex [[$load getInst] getLocation] 1]]
-                if {$y < $edge || $y > $edge + 4 * $row_height} {
-                    incr far
-                }
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                continue
+            }
+            incr loads
+            incr count
+            set y [um [lindex [[$load getInst] getLocation] 1]]
+            if {$y < $edge || $y > $edge + 4 * $row_height} {
+                incr far
             }
         }
+        if {$loads != 1} {
+            lappend shared "[[$iterm getMTerm] getName] ($loads)"
+        }
+    }
+    if {[llength $shared] > 0} {
+        miss clamps "[llength $shared] outputs of [$inst getName] drive other than one gate: [lrange $shared 0 4]"
     }
     if {$far > 0 || $count == 0} {
         miss clamps "$far of $count clamps lie away from the pin edge of [$inst getName]"
     } else {
-        pass clamps "$count clamps within four rows of the pin edge of [$inst getName]"
+        pass clamps "$count clamps for $outputs outputs within four rows of the pin edge of [$inst getName]"
     }
 }
 
