@@ -75,8 +75,12 @@ if empty:
 via_count = sum(1 for index in used if layout.cell(index).name.lower().startswith("via"))
 print(f"GDS: {len(used)} masters under {top.name}, {via_count} via cells")
 
-# The sign-off configuration reads final.gds.
+# The sign-off configuration reads final.gds. Without timestamps, two
+# builds of the same layout give the same bytes, so the hand-off manifests
+# of two builds can be compared by their hashes.
 output = os.path.join(build_dir, level, "6_final.gds")
-layout.write(output)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 shutil.copyfile(output, os.path.join(build_dir, level, "final.gds"))
 print(f"Wrote {output} and final.gds")

@@ -129,8 +129,10 @@ partition caught 25 of 30 and 18 of 20 in control logic, one short of the
    * - 1, 11
      - A wrapper's read register also loads on a BIST read command
        without the enables
-     - The set-aside analysis finished and found a difference, with the
-       partition's ports free. Every BIST read comes with ``bist_en`` and
+     - The set-aside analysis found a difference with the partition's
+       ports free, but only when run again without its time limit; in the
+       sign-off's own run it stopped at 20 s of CPU with no verdict (see
+       the record of runs 20 to 22, Section 1). Every BIST read comes with ``bist_en`` and
        ``bist_men`` under the port rules of the Interface section 1.2, so
        no test within them reaches it. ``make test-mutant-ports`` shows
        every port equal in every cycle of the five bench runs.

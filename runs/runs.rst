@@ -242,3 +242,33 @@ ones.
      - not finished
      - 54.6%
      - 14_closure_runs.rst
+   * - 20
+     - ``acq_sweep``, partition bench as extra bench
+     - coverage and mutants only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20_partition_bench.rst
+   * - 21
+     - ``acq_sweep``, clean build of 1a96b45
+     - sign-off, SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 20_partition_bench.rst
+   * - 22
+     - ``hilsar_acq``, clean build of 1a96b45
+     - sign-off, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 20_partition_bench.rst
