@@ -28,22 +28,9 @@
     "sync": false
   },
   "bench": {
-    "top": "tb_hilsar_acq",
+    "top": "tb_acq_sweep",
     "files": [
-      "rtl/acq_sync2.sv",
-      "rtl/acq_reset_sync.sv",
-      "rtl/acq_live_in.sv",
-      "rtl/acq_coef_bank.sv",
-      "rtl/acq_derotator.sv",
-      "rtl/acq_fll.sv",
-      "rtl/acq_live_out.sv",
-      "rtl/acq_apb.sv",
-      "rtl/acq_regfile.sv",
-      "rtl/acq_mbist.sv",
-      "rtl/acq_clamp.sv",
-      "rtl/acq_rail.sv",
-      "rtl/hilsar_acq.sv",
-      "tb/tb_hilsar_acq.sv"
+      "tb/tb_acq_sweep.sv"
     ],
     "inc": [
       "tb"
@@ -52,13 +39,16 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_sweep",
     "plusargs": [
+      "+test=bist_port",
+      "+test=bist_march",
+      "+test=registers",
+      "+test=capture",
       "+test=sweep",
       "+test=sweep_edges",
-      "+test=workload",
-      "+test=bist",
-      "+test=registers"
+      "+test=abort",
+      "+test=reset",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -328,6 +328,32 @@ The partition keeps the following rules at its ports.
   drives one at the partition's ports and checks that the macros keep
   their words.
 
+The outputs follow the commands with the latencies below, counted from the
+cycle in which the command is high at the port. The partition's own
+testbench checks each of them in every cycle.
+
+- Samples of a window may come in consecutive cycles or with any gap, and
+  ``cap_start`` may come ahead of the first sample. A ``cfg_abort`` during
+  a capture closes the window.
+- ``cfg_start`` comes after the ``cap_start`` of the capture that it
+  sweeps. The top keeps this order, and a start with no new capture is not
+  specified.
+- Three cycles after a taken ``cfg_start``, ``cfg_busy`` rises and
+  ``cfg_done``, ``cfg_replay`` and the seed clear. With a count of 0,
+  ``cfg_busy`` is high for that one cycle and ``cfg_done`` rises in the
+  next, with no seed.
+- Three cycles after ``cfg_abort``, ``cfg_busy``, ``cfg_done`` and the seed
+  are 0. ``cfg_replay`` keeps the count of the replays that completed, and
+  no record of an unfinished replay is written.
+- A sweep whose ``cfg_start`` came before the last sample of its capture
+  runs with the cycles of Section 1.3, counted from that sample, or up to
+  two cycles earlier.
+- ``reg_req`` may be high in consecutive cycles, and the acknowledges come
+  in order. ``reg_rdata`` is 0 in every cycle except that of a read's
+  ``reg_ack``.
+- A compare that fails raises the flag of its macro in ``bist_fail`` for one
+  cycle, six cycles after the read command with ``bist_cmp``.
+
 1.3 Sweep Timing
 ----------------
 

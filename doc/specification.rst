@@ -875,7 +875,9 @@ RTL's author, and compares each output sample with the model. Its workload
 run sweeps with all lanes replaying while the live path tracks. It prints
 the figures ``replay_cycles``, ``live_latency_cycles`` and
 ``loop_latency_cycles``, which the locked limits hold to the targets of
-Section 7. ``acq_sweep`` is tested where it stands, by the top's testbench.
+Section 7. ``acq_sweep`` has a testbench of its own, which drives its ports
+as the Interface section 1.2 states and compares every output in every
+cycle with the model. The top's testbench also tests it where it stands.
 After ``rst_n`` the testbench reloads the coefficients it uses.
 
 The sign-off command is configured for ``acq_sweep`` and for ``hilsar_acq``

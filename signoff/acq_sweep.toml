@@ -80,16 +80,3 @@ input_ns  = [0.0, 15.0]
 output_ns = [0.0, 15.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
-
-# ----------------------------------------------------------------------------
-# Bench at the partition's own ports
-# ----------------------------------------------------------------------------
-
-# The top's bench (designs/acq_sweep.json) tests the partition where it
-# stands. This one drives the BIST port directly and checks the rule of the
-# Interface section 1.2 that a write or read command with bist_men low
-# reaches no macro, which the top's controller never sends.
-[[extra_bench]]
-top      = "tb_acq_sweep"
-files    = ["tb/tb_acq_sweep.sv"]
-plusargs = ["+test=bist_port"]

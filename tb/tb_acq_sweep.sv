@@ -1,16 +1,6 @@
 // ============================================================================
-// tb_acq_sweep.sv  Bench of the partition acq_sweep at its own ports
+// tb_acq_sweep.sv  Self-checking testbench of acq_sweep at its own ports
 // ============================================================================
-
-// The top's bench tests the partition where it stands, through the top's
-// BIST controller, which never sends a command without bist_men. This bench
-// drives the partition's BIST port directly and checks the rule of the
-// Interface section 1.2 that a write or read command with bist_men low
-// reaches no macro. Every other input is held idle, and every output is
-// checked in every cycle after reset.
-//
-// +test=bist_port   gated commands, then a planted mismatch that each of the
-//                   eight macros must report
 
 `timescale 1ns/1ps
 
@@ -134,6 +124,8 @@ module tb_acq_sweep;
     forever #(clk_half_ns) clk = ~clk;
   end
 
+  // Cycle count, read at the rising edge before it increments. Inputs set
+  // after the falling edge of cycle n are presented in cycle n.
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -142,9 +134,10 @@ module tb_acq_sweep;
   // Verdict
   // --------------------------------------------------------------------------
 
-  string test_name   = "";
-  int    error_count = 0;
-  int    check_count = 0;
+  string  test_name       = "";
+  int     error_count     = 0;
+  int     check_count     = 0;
+  longint watchdog_cycles = 2_000;
 
   function automatic void fail(input string message);
     error_count++;
@@ -156,6 +149,12 @@ module tb_acq_sweep;
     check_count++;
     if (seen != wanted)
       fail($sformatf("%s is 0x%0h, expected 0x%0h", what, seen, wanted));
+  endfunction
+
+  function automatic void expect_true(input string what, input bit condition);
+    check_count++;
+    if (!condition)
+      fail(what);
   endfunction
 
   task automatic finish_bench();
@@ -170,116 +169,15 @@ module tb_acq_sweep;
   endtask
 
   always @(posedge clk)
-    if (cycle >= 2_000) begin
+    if (cycle >= watchdog_cycles) begin
       fail("watchdog expired");
       finish_bench();
     end
 
-  // --------------------------------------------------------------------------
-  // Output monitor
-  // --------------------------------------------------------------------------
-
-  // With the sweep, capture and register ports idle, every output but
-  // bist_fail stays at its idle value 0. bist_fail must equal the flags that
-  // the current phase allows: none, or all eight in the same cycle.
-  bit                    monitor_on     = 1'b0;
-  bit                    fail_allowed   = 1'b0;
-  logic [SWEEP_MACROS-1:0] fail_seen    = '0;
-
-  always @(negedge clk) begin
-    if (monitor_on) begin
-      expect_equal("cfg_busy",   cfg_busy,   0);
-      expect_equal("cfg_done",   cfg_done,   0);
-      expect_equal("cfg_replay", cfg_replay, 0);
-      expect_equal("seed_valid", seed_valid, 0);
-      expect_equal("seed_index", seed_index, 0);
-      expect_equal("seed_set",   seed_set,   0);
-      expect_equal("seed_step",  seed_step,  0);
-      expect_equal("seed_score", seed_score, 0);
-      expect_equal("reg_ack",    reg_ack,    0);
-      expect_equal("reg_rdata",  reg_rdata,  0);
-      expect_equal("scan_out",   scan_out,   0);
-      if (fail_allowed) begin
-        check_count++;
-        if (bist_fail != '0 && bist_fail != '1)
-          fail($sformatf("bist_fail is 0x%0h, expected all flags or none in one cycle", bist_fail));
-      end else begin
-        expect_equal("bist_fail", bist_fail, 0);
-      end
-      fail_seen |= bist_fail;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // BIST port
-  // --------------------------------------------------------------------------
-
-  // One command a cycle, applied after the falling edge
-  task automatic command(input bit men, input bit wen, input bit ren,
-                         input logic [MEM_ADDR_WIDTH-1:0] addr,
-                         input bit data, input bit cmp);
-    @(negedge clk);
-    bist_men  = men;
-    bist_wen  = wen;
-    bist_ren  = ren;
-    bist_addr = addr;
-    bist_data = data;
-    bist_cmp  = cmp;
-  endtask
-
-  task automatic idle(input int cycles);
-    repeat (cycles) command(0, 0, 0, '0, 0, 0);
-  endtask
-
-  // The enable rises and falls with idle cycles around it, as the rules of
-  // the Interface section 1.2 ask for a change of bist_en.
-  task automatic bist_enable(input bit value);
-    @(negedge clk);
-    bist_en = value;
-    idle(4);
-  endtask
-
-  localparam logic [SWEEP_MACROS-1:0]   ALL_FLAGS = '1;
-  localparam logic [MEM_ADDR_WIDTH-1:0] ADDR_A    = 8'h35;
-  localparam logic [MEM_ADDR_WIDTH-1:0] ADDR_B    = 8'hca;
-
-  task automatic test_bist_port();
-    // Background 0 at two addresses, by commands within the rules
-    bist_enable(1);
-    command(1, 1, 0, ADDR_A, 0, 0);
-    command(1, 1, 0, ADDR_B, 0, 0);
-    idle(1);
-
-    // Writes of 1 and reads with bist_men low: none may reach a macro
-    command(0, 1, 0, ADDR_A, 1, 0);
-    command(0, 1, 0, ADDR_B, 1, 0);
-    command(0, 0, 1, ADDR_A, 1, 0);
-    command(0, 1, 1, ADDR_B, 1, 0);
-    idle(1);
-
-    // Both words still hold 0 in every macro: no flag may rise
-    command(1, 0, 1, ADDR_A, 0, 1);
-    command(1, 0, 1, ADDR_B, 0, 1);
-    idle(12);
-    expect_equal("flags after the gated commands", fail_seen, 0);
-
-    // The same read against 1 must set every flag, so the compare above
-    // could have failed
-    fail_allowed = 1'b1;
-    command(1, 0, 1, ADDR_A, 1, 1);
-    idle(12);
-    expect_equal("flags after a compare against the wrong background", fail_seen, ALL_FLAGS);
-    fail_allowed = 1'b0;
-    fail_seen    = '0;
-
-    // A write of 1 with bist_men high does reach them
-    command(1, 1, 0, ADDR_B, 1, 0);
-    idle(1);
-    command(1, 0, 1, ADDR_B, 1, 1);
-    idle(12);
-    expect_equal("flags after a write and compare of 1", fail_seen, 0);
-    bist_enable(0);
-  endtask
+  `include "tb_sweep_monitor.svh"
+  `include "tb_sweep_drive.svh"
+  `include "tb_sweep_bist.svh"
+  `include "tb_sweep_tests.svh"
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -318,6 +216,7 @@ module tb_acq_sweep;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    shadow_forget();
 
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -325,8 +224,16 @@ module tb_acq_sweep;
     monitor_on = 1'b1;
 
     case (test_name)
-      "bist_port": test_bist_port();
-      default:     fail($sformatf("unknown test '%s'", test_name));
+      "bist_port":   test_bist_port();
+      "bist_march":  test_bist_march();
+      "registers":   test_registers();
+      "capture":     test_capture();
+      "sweep":       test_sweep();
+      "sweep_edges": test_sweep_edges();
+      "abort":       test_abort();
+      "reset":       test_reset();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     idle(4);
