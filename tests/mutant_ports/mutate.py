@@ -25,20 +25,20 @@ import sys
 
 MUTANTS = {
     # read_pending: 'bist_en_q & macro_bist_men' stuck at 1
-    "1": ("u_sweep.u_snapshot.g_snap[2].u_sram",
+    "1": ("u_snapshot.g_snap[2].u_sram",
           [("acq_sram.sv", 165, "bist_en_q & macro_bist_men", "1'b1")]),
     # macro_ren: the value after 'else if (reg_req)' stuck at 1
-    "4": ("u_sweep.u_snapshot",
+    "4": ("u_snapshot",
           [("acq_snapshot.sv", 162, "~reg_write", "1'b1"),
            ("acq_snapshot.sv", 166, "1'b0", "1'b1")]),
     # read_pending: macro_bist_men stuck at 1
-    "11": ("u_sweep.g_lane[0].u_lane.u_sram",
+    "11": ("g_lane[0].u_lane.u_sram",
            [("acq_sram.sv", 165, "macro_bist_men", "1'b1")]),
     # bist_men_q stuck at 1
-    "18": ("u_sweep.u_rec_lo",
+    "18": ("u_rec_lo",
            [("acq_sram.sv", 78, "bist_men_q", "1'b1")]),
     # busy: 'count_held == 0' stuck at 0, so busy stays set
-    "110": ("u_sweep.u_seq",
+    "110": ("u_seq",
             [("acq_sweep_seq.sv", 222, "1'b0", "busy")]),
 }
 

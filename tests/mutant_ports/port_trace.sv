@@ -73,18 +73,19 @@ module port_trace
   // Trace
   // --------------------------------------------------------------------------
 
-  // The free-running core clock, because the partition's own stops with
-  // its rail while its inputs may still move.
+  // The bench's free-running clock, because in the top the partition's own
+  // stops with its rail while its inputs may still move. run.sh names the
+  // bench in TRACE_BENCH.
   logic [1+2*SAMPLE_WIDTH:0] capture_last;
   logic [127:0]              config_last;
   logic [127:0]              result_last;
   logic [159:0]              access_last;
   logic [31:0]               test_last;
 
-  always @(negedge tb_hilsar_acq.clk) begin
+  always @(negedge `TRACE_BENCH.clk) begin
     if (capture !== capture_last || config_in !== config_last || result !== result_last
         || access !== access_last || test !== test_last) begin
-      $display("PORTS %0d %h %h %h %h %h", tb_hilsar_acq.cycle, capture, config_in, result,
+      $display("PORTS %0d %h %h %h %h %h", `TRACE_BENCH.cycle, capture, config_in, result,
                access, test);
       capture_last = capture;
       config_last  = config_in;

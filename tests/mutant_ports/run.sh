@@ -3,13 +3,13 @@
 # run.sh  Partition ports with and without the RAM-class mutants
 # ============================================================================
 
-# Stands in for the sign-off's set-aside analysis of mutants 1, 4, 11 and 18
-# of the partition's draw, which cuts the SRAM macros out and so cannot see
-# that these change no port. Every bench run of the partition is simulated on
-# the RTL and on a copy with one mutant, and every acq_sweep port is compared
-# in every cycle. Mutant 110 changes a port and must show a difference, so
-# that the comparison is seen to work. The simulator comes from make
-# (SIMULATION in tools/tools.mk).
+# Stands in for the sign-off's set-aside analysis of mutants 1, 4 and 11 of
+# the partition's draw, which stops at its time limit before it can show
+# that these change no port. Every run of the partition's bench is simulated
+# on the RTL and on a copy with one mutant, and every acq_sweep port is
+# compared in every cycle. Mutants 18 and 110 change a port and must show a
+# difference, so that the comparison is seen to work. The simulator comes
+# from make (SIMULATION in tools/tools.mk).
 
 set -u
 
@@ -17,10 +17,16 @@ CHECK=mutant_ports
 # shellcheck source=tests/common/setup.sh
 source "$(dirname "$0")/../common/setup.sh"
 
-STAND_INS="1 4 11 18"
-PLANTED="110"
+STAND_INS="1 4 11"
+PLANTED="18 110"
 
-# The partition's bench runs, as the sign-off runs them
+# The partition's bench and its runs, as the sign-off runs them
+BENCH_TOP=$(python3 -c 'import json; print(json.load(open("designs/acq_sweep.json"))["bench"]["top"])')
+mapfile -t BENCH_FILES < <(python3 -c '
+import json
+for name in json.load(open("designs/acq_sweep.json"))["bench"]["files"]:
+    print(name)
+')
 mapfile -t RUNS < <(python3 -c '
 import json
 for plusargs in json.load(open("designs/acq_sweep.json"))["bench"]["plusargs"]:
@@ -43,15 +49,16 @@ simulate_variant() {
   {
     kit_models
     echo "+incdir+tb"
+    echo "+define+TRACE_BENCH=$BENCH_TOP"
     rtl_sources | sed "s|^rtl/|$rtl_dir/|"
-    echo "tb/tb_hilsar_acq.sv"
+    printf '%s\n' "${BENCH_FILES[@]}"
     echo "tests/mutant_ports/port_trace.sv"
   } > "$WORK/$name.f"
 
   for plusargs in "${RUNS[@]}"; do
     run_name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
     # shellcheck disable=SC2086
-    timeout 600 $SIMULATION -f "$WORK/$name.f" --top tb_hilsar_acq $plusargs +period_ns=7.142 \
+    timeout 600 $SIMULATION -f "$WORK/$name.f" --top "$BENCH_TOP" $plusargs +period_ns=7.142 \
       > "$WORK/$name/$run_name.log" 2>&1
     grep "^PORTS " "$WORK/$name/$run_name.log" > "$WORK/$name/$run_name.trace"
     if ! grep -q -E "^BENCH (PASS|FAIL)" "$WORK/$name/$run_name.log" \
