@@ -16,16 +16,16 @@ hilsar_acq,bench_live_latency_cycles,10
 hilsar_acq,bench_live_latency_rail_off_cycles,10
 hilsar_acq,bench_loop_latency_cycles,13
 hilsar_acq,bench_replay_cycles,8216
-hilsar_acq,cell_area_um2,436746
+hilsar_acq,cell_area_um2,434150
 hilsar_acq,core_area_um2,1.1266e+06
 hilsar_acq,die_area_um2,3.31919e+06
 hilsar_acq,excepted_endpoints,3158
 hilsar_acq,exceptions,15
-hilsar_acq,hold_slack_ns,0.086803
+hilsar_acq,hold_slack_ns,0.09054
 hilsar_acq,max_delays_ns,67.142
 hilsar_acq,period_ns,7.142
-hilsar_acq,power_mw,38.8426
-hilsar_acq,setup_slack_ns,0.710132
+hilsar_acq,power_mw,52.6029
+hilsar_acq,setup_slack_ns,0.370224
 hilsar_acq,synth_cells,26656
 hilsar_acq,timed_endpoints,28999
-hilsar_acq,wire_length_um,1.60329e+06
+hilsar_acq,wire_length_um,1.60501e+06
