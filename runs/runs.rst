@@ -272,3 +272,43 @@ ones.
      - 0 (deck)
      - 54.6%
      - 20_partition_bench.rst
+   * - 23
+     - ``acq_sweep``, own bench, clean build of 1991e80
+     - sign-off, SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 23_release.rst
+   * - 24
+     - ``hilsar_acq``, clean build of 1991e80
+     - sign-off, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 23_release.rst
+   * - 25
+     - ``acq_sweep``, working build of a44ff0d
+     - release, SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 23_release.rst
+   * - 26
+     - ``hilsar_acq``, working build of db8696d
+     - release, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 23_release.rst
