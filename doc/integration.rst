@@ -11,83 +11,150 @@ switched rail VDD_SW. Both rails are 1.2 V on a shared VSS, and the chip
 switches VDD_SW itself. ``clk`` runs at 140 MHz and ``apb_pclk`` at 50 MHz,
 asynchronous to it.
 
-Most figures in these notes come from one clean build of commit 006e948,
-whose whole sign-off runs are run 17 for ``acq_sweep`` and run 18 for
-``hilsar_acq``. The top was then laid out again at commit 3525528, in the
-working build with run 17's partition, to hold the isolation clamps through
-repair (Section 6.1). The power intent of the final netlist and the scan,
-BIST and isolation checks (Sections 6 and 7) are given for that layout. Run
-19, the top's whole sign-off run on it, stopped while DRC was running and
-wrote no report, and ``make test-flat``, ``make test-views`` and ``make
-handoff`` were not run on it. The power, IR drop, timing model and flat
-timing figures therefore belong to run 18's layout. Each figure names the
-run, layout or make target that gave it.
+The figures in these notes come from one build of a clean clone of commit
+1991e80, made by ``make -j 2 signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record``
+and then ``make handoff test-handoff-sdc test-handoff``. Its whole sign-off
+runs are run 23 for ``acq_sweep`` and run 24 for ``hilsar_acq``. Each
+figure names the run or make target that gave it. A figure that this build
+did not measure again names the earlier layout that gave it.
 
-The block is not signed off. Run 17 ends in SIGNOFF OPEN on the
-partition's mutant score (25 of 30 mutants caught, 26 needed), and run 18
-in SIGNOFF OPEN on ``levels``, which waits for a partition run that passes.
-Every other check that applies passes in both runs. On run 18's layout,
-timing repair had merged one clamp with the gate behind it. The flow now
-holds the clamps (Section 6.1), and on the layout of commit 3525528 the
-netlist's power intent is written and ``make test-upf`` passes. No hand-off
-has been made of that layout yet, because it has no finished sign-off run.
+The block is signed off. Run 23 ends in SIGNOFF PASS with 28 checks passed,
+and run 24 in SIGNOFF PASS with 30 passed, ``levels`` among them. The
+checks that do not apply are ``lock``, ``frozen``, ``rebuilt``, ``levels``,
+``faults`` and ``record`` in run 23, and ``lock``, ``frozen``, ``faults``
+and ``record`` in run 24. ``lock`` does not apply in a clone outside the
+project's folder, which has no locked copy to compare. Every check of the
+project's own that ``make signoff`` runs passed in the same build: isolation,
+reset X, full sweep, mutant ports, flat timing, views, scan shift, BIST and
+isolation netlists, kit macros, the top's floorplan and the power intent.
+``make signoff`` took 8,048 s and ended with status 0. ``make handoff``
+then wrote the hand-off folder from runs 23 and 24 (Section 2), and ``make
+test-handoff-sdc`` and ``make test-handoff`` passed.
+
+The release runs read the working build, whose DEF, GDS and netlists are
+byte-equal to those of the clean build. Run 25, the partition's sign-off
+with ``--release`` at commit a44ff0d, ends in SIGNOFF PASS with 30 checks
+passed, ``lock`` and ``record`` among them (N/A: ``frozen``, ``rebuilt``,
+``levels`` and ``faults``). Run 26, the top's sign-off with ``--release``
+on the same build at commit db8696d, ends in SIGNOFF PASS with 32 checks
+passed (N/A: ``frozen`` and ``faults``), its ``levels`` check reading run
+25. Release 1.0 is this state (tag ``v1.0``).
 
 2 Hand-off Views
 ================
 
 ``make handoff`` collects the views of the build into ``build/handoff/``.
 Each file is held to the layout that the sign-off runs judged, and
-``MANIFEST.tsv`` gives its SHA-256, its source and how it was matched. No
-hand-off folder has been written yet. For runs 17 and 18 the hand-off
-stopped on the missing power intent of the final netlist (Section 6.1), and
-the top's later layout has no finished sign-off run to hold the files to.
-The files that ``flow/handoff.py`` collects are listed below, with LEVEL
-for ``hilsar_acq`` and ``acq_sweep``.
+``MANIFEST.tsv`` gives its SHA-256, its source and how it was matched. In
+the clean build it wrote 44 files from runs 23 and 24. They are listed
+below, with LEVEL for ``hilsar_acq`` and ``acq_sweep`` and the match that
+the manifest gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 30 40 30
 
    * - File
      - Contents
-     - Source
+     - Match
    * - ``gds/LEVEL.gds``
      - Layout of each level, the top with the partition merged in
-     - the final layout that the run read
+     - SHA-256 equal to the file that the level's run read
    * - ``netlist/LEVEL.v``
      - Netlist for timing
-     - the sign-off's export
+     - written by the level's run
    * - ``netlist/LEVEL.pg.v``
      - Netlist with supply pins, for LVS
-     - the sign-off's export
-   * - ``lef/LEVEL.lef``
-     - Abstract
-     - ``flow/views.tcl``
-   * - ``lib/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing model at each corner (Section 3)
-     - ``flow/views.tcl``
+     - written by the level's run
+   * - ``lef/acq_sweep.lef``, ``lib/acq_sweep_slow.lib``, ``_typ.lib``,
+       ``_fast.lib``
+     - Abstract and timing models of the partition (Section 3)
+     - SHA-256 equal to the files that the top's run read
+   * - ``lef/hilsar_acq.lef``, ``lib/hilsar_acq_slow.lib``, ``_typ.lib``,
+       ``_fast.lib``
+     - Abstract and timing models of the top (Section 3), from
+       ``flow/views.tcl``
+     - newer than the top's final layout
    * - ``spef/LEVEL_CORNER.spef``
      - Parasitics at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-     - the sign-off's extraction
+     - written by the level's run
    * - ``sdc/hilsar_acq_MODE.sdc``
      - Constraints of ``func``, ``func_swoff``, ``bist`` and ``shift``,
        written after the clock tree with the port budgets resolved
-     - ``flow/handoff_sdc.tcl``
+       (``flow/handoff_sdc.tcl``)
+     - newer than the top's final layout
    * - ``upf/hilsar_acq.upf``
-     - Power intent of the final netlist (Section 6.1)
-     - ``make hilsar_acq-upf``
+     - Power intent of the final netlist (Section 6.1), from ``make
+       hilsar_acq-upf``
+     - newer than the top's final layout
    * - ``upf/hilsar_acq_rtl.upf``
      - Power intent of the RTL (Section 6.1)
      - ``constraints/hilsar_acq.upf``, as committed
-   * - ``ir/LEVEL_RAIL.voltage.csv``, ``.log``, ``ir/RAIL.txt``
-     - Static IR drop of each rail
-     - the sign-off's IR analysis
+   * - ``ir/LEVEL_RAIL.voltage.csv``, ``.log``
+     - Static IR drop of each rail of each level, VDD_SW and VSS for the
+       partition and all three rails for the top
+     - written by the level's run
+   * - ``ir/RAIL.txt``
+     - Drops of both levels added (Section 5.2)
+     - made by ``make handoff``
    * - ``signoff/LEVEL_report.json``
-     - Sign-off report of each level
-     - the sign-off run
+     - Sign-off reports of runs 23 and 24
+     - the run's report
    * - ``summary.txt``, ``MANIFEST.tsv``, ``MANIFEST.sha256``
-     - Verdicts, drops and file list
-     - ``make handoff``
+     - Verdicts, recorded figures, drops and file list
+     - made by ``make handoff``
+
+The manifest matches the top's views, SDC and power intent by date. The
+SHA-256 of the views and SDC also equal those that run 24 recorded for its
+inputs, which was checked against the run's report. The summary gives the
+commit as 1991e80 with one file modified, ``runs/signoff.csv``, which the
+sign-off's ``--record`` wrote and which commit db8696d holds as written.
+It also finds every source that the runs read as in the checkout.
+
+The GDS are written without timestamps, so two builds of one commit give
+the same bytes. The partition's GDS that run 25 read in the working build
+has the SHA-256 that run 23 recorded in the clean build.
+
+``make test-handoff-sdc`` times the top afresh in every mode on the
+hand-off netlist, SPEF, SDC and partition models, with the Liberty that
+the sign-off reads, and compares each worst slack with run 24's within
+10 ps. Its results are listed below. Every session left 4 drivers without
+parasitics, which the check counts but does not name. The same target shows
+the check fail on a copy with the ``clk`` period cut to 6.8 ns (setup
+slack 0.0282 ns, 342.0 ps below the sign-off's) and on a copy that
+sources a script. ``make test-handoff`` shows the hand-off stop, writing
+nothing, on a view of the top older than its layout and on a partition
+model unlike the one that the top's run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Setup, slow, run 24
+     - Setup, slow, hand-off
+     - Hold, fast, run 24
+     - Hold, fast, hand-off
+   * - ``func``
+     - 0.3702 ns
+     - 0.3702 ns
+     - 0.1068 ns
+     - 0.1056 ns
+   * - ``func_swoff``
+     - 0.3702 ns
+     - 0.3702 ns
+     - 0.1068 ns
+     - 0.1056 ns
+   * - ``bist``
+     - 0.3702 ns
+     - 0.3702 ns
+     - 0.1068 ns
+     - 0.1056 ns
+   * - ``shift``
+     - 21.5224 ns
+     - 21.5223 ns
+     - 0.0905 ns
+     - 0.0894 ns
 
 3 Timing Models
 ===============
@@ -97,13 +164,14 @@ for ``hilsar_acq`` and ``acq_sweep``.
 
 ``flow/extract.tcl`` reads each level's final DEF with the technology
 LEF's via resistances and extracts it in OpenROAD, with the sign-off's
-extractor and rules. The SPEF that it writes equals the sign-off's byte for
-byte, apart from the date. The rules are nominal, so the slow and fast
-corners scale every capacitance by 1.12 and 0.88 through the SPEF's unit,
-as the sign-off does. ``flow/views.tcl`` then writes each level's Liberty
-model in a session of its own for each corner, on the final layout and that
-SPEF. The top's model holds the partition through the partition's model of
-the same corner. The libraries behind each corner are listed below.
+extractor and rules. In this build the SPEF that it writes equals that of
+runs 23 and 24 byte for byte at all three corners of both levels, apart
+from the date line. The rules are nominal, so the slow and fast corners
+scale every capacitance by 1.12 and 0.88 through the SPEF's unit, as the
+sign-off does. ``flow/views.tcl`` then writes each level's Liberty model in
+a session of its own for each corner, on the final layout and that SPEF.
+The top's model holds the partition through the partition's model of the
+same corner. The libraries behind each corner are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +194,38 @@ the same corner. The libraries behind each corner are listed below.
      - ``*_fast_1p32V_m55C``
      - ``LEVEL_fast.spef``, x 0.88
 
-The flow and the models read the standard-cell Liberty of the PDK
-(``libs.ref/sg13g2_stdcell``, revision 0.1.4). The sign-off reads the flow
+Every model of the hand-off, the partition's and the top's, was written
+with the standard-cell Liberty of the PDK (``libs.ref/sg13g2_stdcell``,
+revision 0.1.4), which the flow reads too. The sign-off reads the flow
 platform's copy, revision 0.1.3, whose tables differ for about ten cells
 (``a21oi``, ``a22oi``, ``nand4``, ``nor4``, ``o21ai`` and the reset and scan
-flops). Both read the same SRAM Liberty. Timed flat with revision 0.1.3,
-the top's port arcs differed from its models by up to 32 ps on functional
-ports and 85 ps on scan ports, both at the slow corner (``make test-views``
-with ``VIEW_CELL_LIBERTY=platform`` on the layouts of runs 12 and 13). This
-comparison was not repeated on the layouts of runs 17 and 18.
+flops), and times the top with the partition's models as written. Both
+read the kit's SRAM Liberty.
+
+In this build ``make test-views`` compared the models with flat timing on
+revision 0.1.4 only (Section 3.3). The comparison on revision 0.1.3
+(``make test-views`` with ``VIEW_CELL_LIBERTY=platform``) was not run
+again. On the layouts of runs 12 and 13 it gave port arcs up to 32 ps away
+from the models on functional ports and 85 ps on scan ports, both at the
+slow corner.
+
+The revision also moves paths inside the block. On the same netlists and
+parasitics, the top's path from ``u_timing_nco.mu_valid`` to
+``u_farrow.tap_weight[2][13]`` has a setup slack of 0.384 ns at the slow
+corner of ``func`` in run 24, on revision 0.1.3, and 0.117 ns in ``make
+test-flat``, on revision 0.1.4. It is the worst setup path of the flat
+timing, while the worst of run 24 at that corner is 0.370 ns, at
+``u_derotator.cosine_value[10]``. Both meet timing, and the margin on the
+kit's revision is the flat figure of Section 4.
 
 The models need no sign-off run, and models written on any final layout
 carry the sign-off's parasitics. The router's own extraction is not used.
-It gave 3% more capacitance than the sign-off's, split otherwise between
-coupling and ground, and port arcs up to 20 ps away from flat timing on
-functional ports and 67 ps on scan ports. The first models, on a via
-resistance estimated at 2 ohms and without the corner scales, were up to
-0.31 ns away at the slow corner.
+On an earlier layout it gave 3% more capacitance than the sign-off's, split
+otherwise between coupling and ground, and port arcs up to 20 ps away from
+flat timing on functional ports and 67 ps on scan ports. The first models,
+on a via resistance estimated at 2 ohms and without the corner scales, were
+up to 0.31 ns away at the slow corner. Neither was measured again in this
+build.
 
 3.2 Contents of the Arcs
 ------------------------
@@ -178,21 +261,23 @@ hold check, and the chip's constraints should do the same.
 netlists at each corner, one corner a session, with the models'
 constraints, and reads the same arcs out of the models. It times them twice,
 on the SPEF that the models were written with and on the sign-off's, and
-both comparisons must pass. An arc passes within 3 ps plus 0.3% of its
+both comparisons must pass. The flat timing reads revision 0.1.4 of the
+standard cells, as the models do. An arc passes within 3 ps plus 0.3% of its
 value. Input arcs are read at their first table entry, so they carry no
 interpolation error. Output arcs are read between the first two load
 points, where the curvature of the tables keeps the error under 1 ps. Arcs
 through the partition carry the partition model's own error, and the
-largest difference is one of them, +5.8 ps on the 5.02 ns clock-to-output
-arc of ``test_scan_out[5]`` at the slow corner, where the tolerance is
-18 ps. A driving cell left in the constraints moved every clock-to-output
-arc by 18 to 68 ps (timed flat with the drivers kept, on the layouts of
-runs 12 and 13), more than the tolerance at every corner.
+largest difference is one of them, -4.1 ps on the 4.33 ns early
+clock-to-output arc of ``test_scan_out[4]`` at the slow corner, where the
+tolerance is 16 ps (3 ps plus 0.3% of 4.33 ns). A driving cell left in the
+constraints moved every clock-to-output arc by 18 to 68 ps (timed flat with
+the drivers kept, on the layouts of runs 12 and 13), more than the
+tolerance at every corner. That was not measured again in this build.
 
-The worst differences, model minus flat, on the layouts of runs 17 and 18
-and the sign-off's parasitics, are listed below (``make test-views``). The
-models' own SPEF gives the same figures, because it differs from the
-sign-off's only in its date.
+The worst differences, model minus flat, on the layouts of runs 23 and 24
+and the sign-off's parasitics, are listed below (``make test-views`` in the
+clean build). The models' own SPEF gives the same figures, because it
+differs from the sign-off's only in its date.
 
 .. list-table::
    :header-rows: 1
@@ -206,31 +291,30 @@ sign-off's only in its date.
    * - slow
      - -0.3 ps
      - +0.4 ps
-     - +5.8 ps
-     - -3.7 ps
+     - +1.2 ps
+     - -4.1 ps
    * - typ
      - -0.3 ps
      - +0.4 ps
-     - +1.0 ps
-     - -1.9 ps
+     - +0.9 ps
+     - -2.9 ps
    * - fast
      - -0.2 ps
-     - +0.3 ps
+     - +0.2 ps
      - +0.8 ps
-     - -1.2 ps
+     - -1.6 ps
 
 Each corner compares 160 setup, 154 hold and 144 clock-to-output arcs of
-each kind. The target also shows the comparison fail on a setup arc moved by
-0.1 ns and on the slow model given as the fast one. The top's models were
-written again on its layout of commit 3525528, and ``make test-views`` has
-not run on them.
+each kind, and every one passed. In the same run the comparison failed as
+intended on a setup arc of ``in_valid`` moved by 0.1 ns (100 ps over a
+tolerance of 5.7 ps) and on the slow model given as the fast one.
 
 4 Clocks and Insertion Delay
 ============================
 
 The chip's tree drives ``clk`` and ``apb_pclk`` at the north edge. The block's
 own trees reach its registers and SRAMs after the insertion delays listed
-below, nominal, from ``make test-views`` on the layouts of runs 17 and 18.
+below, nominal, from ``make test-views`` on the layouts of runs 23 and 24.
 The earliest and latest equal the models' clock tree arcs within 1 ps.
 
 .. list-table::
@@ -244,48 +328,52 @@ The earliest and latest equal the models' clock tree arcs within 1 ps.
      - Latest
    * - ``clk``
      - slow
-     - 1.717 ns
-     - 2.334 ns
-     - 2.532 ns
+     - 1.726 ns
+     - 2.340 ns
+     - 2.542 ns
    * - ``clk``
      - typ
-     - 1.102 ns
-     - 1.496 ns
-     - 1.636 ns
+     - 1.110 ns
+     - 1.502 ns
+     - 1.646 ns
    * - ``clk``
      - fast
-     - 0.751 ns
-     - 1.021 ns
-     - 1.137 ns
+     - 0.757 ns
+     - 1.026 ns
+     - 1.145 ns
    * - ``apb_pclk``
      - slow
-     - 0.365 ns
-     - 0.375 ns
-     - 0.383 ns
+     - 0.367 ns
+     - 0.377 ns
+     - 0.385 ns
    * - ``apb_pclk``
      - typ
-     - 0.232 ns
-     - 0.240 ns
-     - 0.246 ns
+     - 0.233 ns
+     - 0.241 ns
+     - 0.247 ns
    * - ``apb_pclk``
      - fast
      - 0.161 ns
-     - 0.167 ns
-     - 0.172 ns
+     - 0.168 ns
+     - 0.174 ns
 
 The chip's tree should balance the block's clock pins to the mean insertion
-delay, so that the block's registers are clocked with the chip's own. The
-earliest arrivals of ``clk`` are the SRAMs, which are tapped ahead of their
-registers by design, 0.52 ns in the top and 0.49 ns in the partition at
-the slow corner (``make test-flat``). The port budgets (2.9 ns on the west
+delay of the table at each corner, so that the block's registers are
+clocked with the chip's own. The earliest arrivals of ``clk`` are the
+SRAMs, which are tapped ahead of their registers by design, 0.519 ns in
+the top and 0.491 ns in the partition at the slow corner (``make
+test-flat``). The port budgets (2.9 ns on the west
 and east edges and the other ``clk`` ports, 10 ns on APB) count from the
-mean clock arrival at the top's registers. On its flops ``make test-flat``
-gives that mean as 2.634 ns, late at the slow corner, and 1.008 ns, early
-at the fast corner, both derated.
+mean clock arrival at the top's registers. On its 2,707 flops ``make
+test-flat`` gives that mean as 2.638 ns, late at the slow corner, and
+1.012 ns, early at the fast corner, both derated.
 
 ``make test-flat`` times both levels flat in every mode at the slow and fast
-corners, on the netlists and parasitics of runs 17 and 18, and passes. Its
-worst setup slack is +0.214 ns and its worst hold slack +0.042 ns.
+corners, on the netlists and parasitics of runs 23 and 24 and on revision
+0.1.4 of the standard cells, and passes. Its worst setup slack is
++0.117 ns, on the path of Section 3.1, and its worst hold slack +0.055 ns.
+Across the ``u_sweep`` boundary its worst setup slack is +0.822 ns and its
+worst hold slack +0.204 ns.
 
 5 Supplies and Power
 ====================
@@ -296,7 +384,8 @@ worst setup slack is +0.214 ns and its worst hold slack +0.042 ns.
 The chip grid feeds each rail at five points on TopMetal2, which are the
 sign-off's power sources in the ``[power]`` table of
 ``signoff/hilsar_acq.toml``. ``flow/hilsar_acq/pdn.tcl`` writes them to
-``build/hilsar_acq/feed_points.txt``. Their places, in um from the block's
+``build/hilsar_acq/feed_points.txt``, and in the clean build that file
+gives the same points as the table. Their places, in um from the block's
 origin, are listed below.
 
 .. list-table::
@@ -323,13 +412,30 @@ and three over the partition.
 ---------------------
 
 The power of each rail at the typical corner is listed below. With the
-sweep running, it is the sign-off's figure on the bench's workload run.
-VSS carries run 18's total, VDD_SW run 17's, and VDD_AO their difference.
-With VDD_SW off it is an estimate, from run 18's power of each instance.
-It sums the top's instances, less the sweep clock's gate
-``u_rail.u_sw_clock_gate`` and the buffer that it drives into the partition
-(0.04 mW together), which stop with the rail. The SRAM share rests on the
-kit's SRAM Liberty and is an estimate too.
+sweep running, it comes from the workload runs of the two sign-off runs.
+Run 24 takes the top's own instances from the workload run of the top's
+testbench, 22.38 mW in sum, and counts the partition with the 30.22 mW of
+run 23, as its note says ("each acq_sweep counts with the 30.22 mW of its
+own run"). Run 23 takes that figure from the workload run of the
+partition's own testbench (``tb/tb_acq_sweep.sv``), one capture and one
+sweep with random data on the inputs that are not qualified. VDD_SW
+therefore carries run 23's 30.22 mW, VSS run 24's total of 52.60 mW, and
+VDD_AO their difference. The IR analyses of run 24, which the hand-off
+holds as ``ir/hilsar_acq_RAIL.log``, give the same three figures to three
+digits (22.4, 30.2 and 52.6 mW).
+
+The random data toggle the partition more than the top's traffic does.
+The figures of VDD_SW and VSS are therefore upper estimates. In run 21 the
+partition was measured in place, on the top's testbench, at 16.35 mW, and
+the top's total in that build was 38.73 mW.
+
+With VDD_SW off the figure is an estimate from run 24's power of each
+instance (``power/instances.tsv`` of the run), which no report of the
+hand-off gives. It sums the top's instances, 22.38 mW, less the sweep
+clock's gate ``u_rail.u_sw_clock_gate`` and the buffer that it drives into
+the partition (``clkbuf_0__0955_``), 0.04 mW together, which stop with the
+rail. The rest of the top is taken at its activity with the sweep running.
+The SRAM share rests on the kit's SRAM Liberty and is an estimate too.
 
 .. list-table::
    :header-rows: 1
@@ -339,22 +445,23 @@ kit's SRAM Liberty and is an estimate too.
      - Sweep running
      - VDD_SW off (estimate)
    * - VDD_AO
-     - 22.49 mW
-     - 22.45 mW
+     - 22.38 mW
+     - 22.34 mW
    * - VDD_SW
-     - 16.35 mW
+     - 30.22 mW
      - 0
    * - VSS
-     - 38.84 mW
-     - 22.45 mW
+     - 52.60 mW
+     - 22.34 mW
 
 The static IR drop of each rail at the workload's power is listed below for
 each level at its worst point. The drops of the two levels add, and their
 sum at 1.25 times the power must stay within the requirement's 2% of the
-supply. The figures come from the voltage maps of runs 17 and 18, which
-``make handoff`` adds up in ``ir/RAIL.txt``. Since the hand-off of that
-build stopped, the sums were taken with the same functions of
-``flow/handoff.py`` on the two runs' maps.
+supply. The figures come from the voltage maps of runs 23 and 24, which
+``make handoff`` adds up in ``ir/RAIL.txt`` of the clean build's hand-off.
+Each level's drop is that of its own run, so the partition's rests on its
+30.22 mW. The power column of ``ir/RAIL.txt`` gives each level's total
+power, not the rail's, which is why the top shows 52.60 mW on every rail.
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +473,19 @@ build stopped, the sums were taken with the same functions of
      - Sum at 1.25 times
      - Limit
    * - VDD_AO
-     - 0.069%
+     - 0.0689%
      - none
-     - 0.086%
+     - 0.0861%
      - 2%
    * - VDD_SW
-     - 0.012%
-     - 0.024%
-     - 0.044%
+     - 0.0212%
+     - 0.0515%
+     - 0.0909%
      - 2%
    * - VSS
-     - 0.087%
-     - 0.041%
-     - 0.160%
+     - 0.0960%
+     - 0.0500%
+     - 0.1825%
      - 2%
 
 The 2% at 1.25 times the power is 1.6% at the workload's power. The
@@ -428,19 +535,12 @@ buffers and inverters, which becomes the isolation signal. The script stops
 without writing the file when an output reaches a port, a flop, other logic
 or nothing before its clamp.
 
-On the top's layout of run 18 the script stopped at ``seed_score[22]``.
-Timing repair had merged that output's clamp with the register file's gate
-behind it into one ``sg13g2_and3_2`` (``remap4860``) of the data, the clamp
-enable and ``u_rail.domain_ready``, so the output reached logic before any
-clamp. The gate still gave 0 while the partition was isolated, and ``make
-test-iso-netlist`` passed on the final netlists of runs 17 and 18, but no
-file was written for that layout. The top's placement now marks the 166
-gates on the partition's outputs dont_touch before any repair (commit
-3525528). Repair can still place buffers and delay cells ahead of a clamp,
-and the script follows them.
-
-The clamps of the top's layout of commit 3525528 are listed below (``make
-hilsar_acq-upf``). Every one of the 166 outputs reaches a clamp of its own.
+The top's placement marks the 166 gates on the partition's outputs
+dont_touch before any repair, so that repair cannot merge a clamp with the
+logic behind it. Repair can still place buffers and delay cells ahead of a
+clamp, and the script follows them. The clamps of the clean build's top
+layout, which run 24 signed off, are listed below (``make hilsar_acq-upf``).
+Every one of the 166 outputs reaches a clamp of its own.
 
 .. list-table::
    :header-rows: 1
@@ -474,31 +574,42 @@ clamp. The enable net is ``u_rail._001_``, the output of the NOR gate
 ``test_mode``. The netlist's strategy therefore isolates while that net is
 high, where the RTL's isolates while ``u_rail/iso_open`` is low. Synthesis
 names the net and the gates, so the names change with every synthesis of
-the top. ``make test-iso-netlist`` passes on the final netlists of run 17
-and of this layout.
+the top. ``make test-iso-netlist`` passes on the final netlists of the clean
+build. With VDD_SW off, no always-on flop of the 2,841 and no output port
+bit of the 94 became unknown. 216 of the flops were unknown already before
+the partition was, and those are not judged.
 
 6.2 Reading the Power Intent
 ----------------------------
 
-``make test-upf`` reads the power intent of the final netlist with the
-layout tool's ``read_upf`` on both final netlists, linked as one design.
+``make test-upf`` runs ``flow/check_upf.tcl`` in one session of the layout
+tool, the tool that places and routes the block. The session reads both
+final netlists with the kit's typical Liberty and links them as one design.
 These are the sign-off's exports where a sign-off run holds a level's final
 layout, and otherwise the netlist that the flow wrote from the same
-database. Every domain element, isolation signal, supply set and
-``-instance`` pin that the file names must be found, and any warning of the
-reader fails the check. The target first shows the script of Section 6.1
-stop on three faults planted in the database (a clamp made an OR gate, a
-clamp enabled by another partition output and an output left open), and
-the reading fail on a copy of the file with the partition, the enable, the
-isolation supply and one clamp pin misspelt. The RTL's power intent is not
-read on the netlists, because it names RTL objects. Its supplies, domains
-and power states are read in the netlist's file, which holds them
-unchanged. The planted faults first release the dont_touch of the gate that
-they change.
+database. It then reads the power intent of the final netlist with the
+layout tool's own ``read_upf``. The script wraps that reader's
+``create_supply_set``, ``add_power_state``, ``create_power_domain`` and
+``set_isolation`` to look names up itself, and takes ``-instance`` out of
+``set_isolation`` before the reader sees it. Every domain element,
+isolation signal, supply set and ``-instance`` pin that the file names must
+be found, and any warning of the reader fails the check. The target first
+shows the script of Section 6.1 stop on three faults planted in the
+database (a clamp made an OR gate, a clamp enabled by another partition
+output and an output left open), and the reading fail on a copy of the file
+with the partition, the enable, the isolation supply and one clamp pin
+misspelt. The planted faults first release the dont_touch of the gate that
+they change. The RTL's power intent is not read on the netlists, because it
+names RTL objects. Its supplies, domains and power states are read in the
+netlist's file, which holds them unchanged.
 
-On the top's layout of commit 3525528, ``make test-upf`` passed on the
-netlists that runs 17 and 19 exported, and each planted fault failed as
-intended.
+In the clean build, ``make test-upf`` read the file on the netlists that
+runs 23 and 24 exported, which are the hand-off netlists, and passed. Each
+planted fault failed as intended. ``make hilsar_acq-upf`` splits the RTL's
+file into commands as text and reads it into no tool, and neither the
+sign-off nor the simulations read power intent. The layout tool's reader is
+therefore the only one that has parsed the file. No simulator, equivalence
+checker or tool of the chip's flow has read it.
 
 The layout tool's reader leaves the following unchecked:
 
@@ -513,10 +624,11 @@ The layout tool's reader leaves the following unchecked:
 - It takes any clamp value, location and power state expression. Copies
   of the file with a clamp value of 7, with a location ``nowhere``, or
   with the ON states of SS_AO and SS_SW written as ``power == VDD_XX``
-  each passed ``flow/check_upf.tcl`` without a message. The script of
-  Section 6.1 checks the clamp value against the gates, derives the sense
-  and takes clamps in the parent only, but nothing checks the states,
-  which are copied from the RTL's file.
+  each passed ``flow/check_upf.tcl`` without a message. These copies were
+  tried on an earlier layout of the top and not in this build. The script
+  of Section 6.1 checks the clamp value against the gates, derives the
+  sense and takes clamps in the parent only, but nothing checks the
+  states, which are copied from the RTL's file.
 - It does not relate the domains to the supplies of the cells. That the
   clamps are supplied from VDD_AO, and that PD_SW holds only the
   partition, is not checked by reading the power intent.
@@ -557,8 +669,9 @@ low while ``test_mode`` is high, so VDD_SW stays on through scan.
 Scan shifts with ``test_mode`` and ``test_scan_en`` at 1, at 25 MHz (40 ns)
 on both ``clk`` and ``apb_pclk``. Chains 4 to 7 leave the partition through
 its clamps, which ``test_mode`` holds open. The chains and their lengths on
-the final netlists of run 17 and of the top's layout of commit 3525528
-(``make test-scan-shift``) are listed below. Runs 17 and 18 gave the same.
+the final netlists of the clean build (``make test-scan-shift``) are listed
+below. ``make test-floorplan-top`` counts the same lengths for chains 0 to
+3 on the top's placed and final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +714,10 @@ the final netlists of run 17 and of the top's layout of commit 3525528
      - ``clk``
      - 950
 
-The longest chain takes 952 shift cycles, 38.1 us, to load. VDD_SW must be
-on for chains 4 to 7, and ``rail_pwr_good`` may be at either level.
+The longest chain takes 952 shift cycles, 38.1 us, to load. Every chain
+flushed without a wrong or unknown bit with ``rail_pwr_good`` high and with
+it low. VDD_SW must be on for chains 4 to 7, and ``rail_pwr_good`` may be
+at either level.
 
 7.2 Memory BIST
 ---------------
@@ -622,8 +737,9 @@ A run goes as follows.
 5. Reload the coefficients, which BIST overwrites.
 
 A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, on the final netlists
-of run 17 and of the top's layout of commit 3525528 (``make
-test-bist-netlist``), as on those of runs 17 and 18.
+of the clean build (``make test-bist-netlist``). The same count holds in
+its four runs, a clean one and three with faults planted in a top macro, a
+partition macro and both.
 
 8 Checks for the Chip
 =====================
@@ -634,12 +750,15 @@ them:
 - The rail sequence of Section 6.3, in the chip's power controller and its
   verification, because the block cannot see VDD_SW.
 - The power intent of the final netlist as the chip's tools read it, on
-  the hand-off netlist. ``make test-upf`` passed on the top's layout of
-  commit 3525528 (Section 6.2), and the layout tool's reader leaves the
-  points of Section 6.2 unchecked. OpenROAD's own UPF reader stops at the
-  first line, since it knows no supply sets or power states.
+  the hand-off netlist. Only the layout tool's reader has read it, in
+  ``make test-upf`` on the netlists of runs 23 and 24 (Section 6.2), and
+  that reader leaves the points of Section 6.2 unchecked. OpenROAD's own
+  UPF reader stops at the first line, since it knows no supply sets or
+  power states.
 - The partition's boundary on the chip's grid. The chip's TopMetal2 straps
   must reach the five feed points of each rail in Section 5.1, carry VDD_SW
   only over the partition, and keep the chip's drop within its share.
 - The hold of the asynchronous inputs of Section 3.2 and every port budget,
-  with the chip's own uncertainty and derates on the models.
+  with the chip's own uncertainty and derates on the models. The models
+  rest on revision 0.1.4 of the standard cells and the block's sign-off on
+  revision 0.1.3 (Section 3.1).
