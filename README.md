@@ -169,7 +169,7 @@ versions are listed in `tools/README.rst`.
 bench, coverage and mutant checks of both levels, equivalence of the
 partition's placed netlist, the early constraint checks, the partition's
 floorplan and the isolation and reset checks. It passed in a clean clone
-with an empty HOME in 15.1 minutes at commit 89c9785.
+with an empty HOME in 15.4 minutes at commit db8696d.
 
 `build/` is a link to a folder outside the checkout; a fresh clone creates
 it as a plain folder.
