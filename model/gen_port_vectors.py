@@ -9,6 +9,7 @@ Snapshots are read from the vector files of gen_vectors.py and of the
 workload, and every record, pick and cycle comes from the reference model.
 """
 
+import functools
 import os
 import sys
 
@@ -40,12 +41,7 @@ def read_hex(name):
     return words
 
 
-def write(name, lines, comment):
-    with open(os.path.join(CASES, name), "w") as handle:
-        handle.write(HEADER)
-        handle.write("// " + comment + "\n")
-        for line in lines:
-            handle.write(line + "\n")
+write = functools.partial(vectors.write, header=HEADER)
 
 
 def signed12(value):

@@ -52,10 +52,10 @@ def qpsk(count, samples_per_symbol, carrier, amplitude, seed, rolloff=0.35,
 # Files
 # ----------------------------------------------------------------------------
 
-def write(name, lines, comment):
+def write(name, lines, comment, header=HEADER):
     path = os.path.join(CASES, name)
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         handle.write("// " + comment + "\n")
         for line in lines:
             handle.write(line + "\n")
