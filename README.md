@@ -132,8 +132,8 @@ Open, or met with a reason:
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its sign-off runs read the design at commit
-db8696d; the commits after it change only this README, the integration
-notes and the run records. It contains the RTL and both testbenches, the
+db8696d; the commits up to the tag change only this README, the
+integration notes and the run records. It contains the RTL and both testbenches, the
 constraints of every mode, the synthesis and layout scripts, the sign-off
 configurations with their locked limits and `runs/signoff.csv`, and the
 top's committed views; `make signoff` and `make handoff` rebuild the rest.
