@@ -162,3 +162,89 @@ say so.
      - The not-tested bits of all eight switched macros are set if the
        domain leaves ready during the run.
      - ``test=bist`` (domain leaving ready in mid-run)
+
+2 Lock Hysteresis
+=================
+
+The hysteresis of release 1.1 (specification, Section 5.9) was reviewed
+before its RTL patch was written, by working concrete cases through the
+change, the specification and the interface. The findings below are
+numbered H1 to H7, and their fixes are part of the specification and the
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``window`` changed from 5 to 3 when the open block holds 10 symbols.
+       The count is past 7, so it wraps at 8,192 and the block ends after
+       8,200 symbols. At a metric of 700 the value saturates to 32,767, so
+       a ``threshold`` of 32,767 meant to keep the lock off gives one block
+       of ``rail_lock``.
+     - high
+     - No change to the logic, which is release 1.0's. Section 5.9 now
+       bounds a regular block's value (-4,096 to 4,096) and a changed
+       window's block (up to 10,240 symbols), and says that ``window`` is
+       written while the live path is stopped. The interface gives the
+       outcome of a change in mid-block.
+     - Not covered by a bench run. The window's logic is unchanged from
+       release 1.0, whose sign-off covers its regular blocks
+   * - H2
+     - The sum's width was not given. A block of 10,240 symbols at the
+       largest metric needs 27 signed bits, and a 26-bit sum would wrap and
+       flip the decision.
+     - medium
+     - Section 5.9 states that the sum has 27 bits and never wraps.
+     - The bound above (10,240 times 4,096 is below 2\ :sup:`26`); no run
+   * - H3
+     - The cycle in which a new ``window`` is taken was not given, so a
+       write near a block's last symbol could end the block at once or
+       8,192 symbols later.
+     - high
+     - Section 5.9 gives the cycles: the count is compared with w in cycle
+       P + 9 and the value is formed in cycle P + 10. The interface applies
+       the same rule to a write in progress.
+     - Not covered by a bench run, as H1
+   * - H4
+     - ``rail_lock`` was said to follow "from its port register", which
+       reads as P + 11 or P + 12, and the clearing cycle of a restart was
+       not given.
+     - medium
+     - ``rail_lock`` is ``live_lock`` one cycle later (P + 12). A restart
+       clears the lock in its first cycle, and no block ends while it
+       lasts.
+     - ``test=lock_hysteresis`` (``rail_lock`` in every cycle, restart
+       and ``rst_n`` while locked)
+   * - H5
+     - "Hysteresis 0 behaves as release 1.0" fails for bits 31:24. A write
+       of 0xFFFFFFFF reads back 0xFFFFFFFF, where release 1.0 gives
+       0x00FFFFFF, and a driver that writes -100 sign-extended to 32 bits
+       sets a hysteresis of 255.
+     - medium
+     - Section 5.9 says that bits 31:24 carry the hysteresis and are not a
+       sign, and that software tells the releases apart by writing the
+       field and reading it back. The register test takes bits 31:24 of
+       LOCK_CFG as writable.
+     - ``test=registers`` of the patched bench. Release 1.0's bench fails
+       it on the patched RTL, as it must
+   * - H6
+     - No vector had a hysteresis other than 0, so the bench had no
+       reference for the new decision.
+     - medium
+     - The model gains the hysteresis, and new vectors place the
+       threshold at the block values.
+     - ``test=lock_hysteresis``
+   * - H7
+     - The change's reason says that the chip waits for ``rail_lock``
+       before it cuts VDD_SW. The specification has software wait for
+       ``rail_lock`` and set ``pd_req``, and the chip wait for
+       ``rail_off_ok``.
+     - low
+     - None needed in the design. The integration notes give the order.
+     - Not applicable

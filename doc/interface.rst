@@ -759,6 +759,11 @@ fields control is given in the specification, Section 5.
      - 23:16
      - ``window``
      - Block length of the lock detector, log2 of the symbol count
+   * -
+     - 31:24
+     - ``hysteresis``
+     - Lock hysteresis in LSBs of the metric, unsigned (release 1.1;
+       release 1.0 reads 0 and ignores writes)
    * - LIVE_MON
      - 15:0
      - ``metric``
@@ -1086,6 +1091,24 @@ or resource, and their outcomes, are listed below.
    * - Live path during BIST
      - Its coefficient reads are blocked, and its output samples are not
        valid until the coefficients are reloaded
+   * - LOCK_CFG written while a lock block is open, locked or not
+     - Each block's decision uses ``threshold`` and ``hysteresis`` as
+       LOCK_CFG holds them in cycle P + 10 for the block's last on-time
+       sample, one cycle before ``live_lock`` changes (specification,
+       Section 5.9). The core writes the register after the access's setup
+       phase and before ``apb_pready`` rises. A write that completes before
+       that cycle therefore applies to the running block, one whose setup
+       phase comes after it applies from the next block on, and one in
+       progress across it applies to either. The write changes neither the
+       block's sum nor ``live_lock`` until the decision. The rule holds in
+       both releases, and ``hysteresis`` exists from release 1.1 on
+   * - LOCK_CFG ``window`` changed while a lock block is open
+     - The symbol count of each on-time sample is compared with the w held
+       in cycle P + 9 for it. The running block ends at the on-time sample
+       with which its count, which wraps at 8,192, reaches 2\ :sup:`w` for
+       the new w, so it can hold up to 10,240 symbols. Its value is its sum
+       shifted by the w held in cycle P + 10 and may saturate. Later blocks
+       have 2\ :sup:`w` symbols
 
 5 Resets at the Interfaces
 ==========================

@@ -201,12 +201,37 @@ and the stored on-time sample but keeps f.
 Each on-time derotated sample gives the symbol metric
 (\|I\| + \|Q\|) - (\|I\ :sub:`m`\| + \|Q\ :sub:`m`\|), with the mid
 sample before it. The detector adds the metrics of blocks of 2\ :sup:`w`
-symbols, where w is ``LOCK_CFG.window`` limited to 12. At the end of each
-block ``LIVE_MON[15:0]`` becomes sat\ :sub:`16`\ (sum >> w), and
-``STATUS.live_lock`` becomes 1 when that value is at least
-``LOCK_CFG.threshold`` (signed), and 0 otherwise. Both change in cycle
-P + 11 for the block's last on-time sample, and ``rail_lock`` follows from
-its port register. A restart clears the block and the lock.
+symbols, where w is ``LOCK_CFG.window`` limited to 12. The sum has 27 bits
+and never wraps. At the end of each block ``LIVE_MON[15:0]`` becomes
+sat\ :sub:`16`\ (sum >> w). While ``STATUS.live_lock`` is 0, it becomes 1
+at the end of a block whose value is at least ``LOCK_CFG.threshold``
+(signed). While it is 1, it stays 1 at the end of a block whose value is at
+least ``threshold`` - ``hysteresis`` and becomes 0 otherwise.
+``LOCK_CFG.hysteresis`` is unsigned, and the lower threshold is formed
+without wrap (``threshold`` -32768 with ``hysteresis`` 255 gives -33023,
+which every block reaches).
+
+The symbol count of each on-time sample is compared with the w held in cycle
+P + 9 for that sample, and a block's value is formed and judged with the w,
+``threshold`` and ``hysteresis`` held in cycle P + 10 for its last on-time
+sample. ``LIVE_MON`` and ``live_lock`` change in cycle P + 11, and
+``rail_lock`` follows ``live_lock`` one cycle later (P + 12). A restart
+clears the running block and the lock in its first cycle, so ``live_lock``
+is 0 from the next cycle and ``rail_lock`` one cycle after that, and no
+block ends while the restart lasts. ``rst_n`` clears both at once.
+
+A block of 2\ :sup:`w` symbols has a value between -4,096 and 4,096, so a
+``threshold`` above 4,096 never gives a lock from such blocks. A window
+changed while a block is open can give that block up to 10,240 symbols and a
+value that saturates (interface, Section 4), so ``window`` is written while
+the live path is stopped.
+
+The hysteresis field is release 1.1's. Release 1.0 has no such field, reads
+it as 0 and behaves as release 1.1 with ``hysteresis`` 0, which decides each
+block on ``threshold`` alone. Software that writes a negative ``threshold``
+must therefore write bits 31:24 as the hysteresis, not as its sign. The ID
+register is the same in both releases, so software tells them apart by
+writing ``hysteresis`` and reading it back.
 
 5.10 Seed Load and Restart
 --------------------------
