@@ -101,8 +101,13 @@ proc time_mode {mode} {
         }
     }
 
-    # Constraints of the top, with the tree built
+    # Constraints of the top, with the tree built. SOURCE_DIR names another
+    # copy of them, such as an ECO's, whose SDC sources its parts by paths
+    # from that root.
     set ::clock_tree_built 1
+    if {[info exists ::env(SOURCE_DIR)]} {
+        cd $::env(SOURCE_DIR)
+    }
     read_sdc constraints/${top}_$mode.sdc
     set_propagated_clock [all_clocks]
 

@@ -3,17 +3,22 @@
 # ----------------------------------------------------------------------------
 
 # UPF_FAULT breaks the loaded design first (clamp_or, enable_moved or
-# open_output), so that the trace can be seen to stop.
+# open_output), so that the trace can be seen to stop. UPF_FILE names the
+# UPF written, by default build/hilsar_acq/hilsar_acq.upf, and SOURCE_DIR
+# another copy of the RTL's UPF, such as an ECO's.
 
 set script_path [file normalize [info script]]
 source [file join [file dirname $script_path] common.tcl]
 
 set top       hilsar_acq
 set partition u_sweep
-set rtl_upf   constraints/$top.upf
-set database  build/$top/final.odb
+set rtl_upf   [expr {[info exists ::env(SOURCE_DIR)] ? "$::env(SOURCE_DIR)/constraints/$top.upf" : "constraints/$top.upf"}]
+set database  [string map [list $repo_dir/ ""] $build_dir/$top/final.odb]
 set fault     [expr {[info exists ::env(UPF_FAULT)] ? $::env(UPF_FAULT) : ""}]
-set upf_file  [expr {$fault eq "" ? "$build_dir/$top/$top.upf" : "$build_dir/upf_check/$fault.upf"}]
+set upf_file  [expr {[info exists ::env(UPF_FILE)] ? $::env(UPF_FILE) : "$build_dir/$top/$top.upf"}]
+if {$fault ne ""} {
+    set upf_file $build_dir/upf_check/$fault.upf
+}
 
 set misses {}
 proc miss {message} {

@@ -71,6 +71,12 @@ link_design -hier $top
 # drivers, because the chip drives the block's pins with its own cells.
 rename set_driving_cell set_driving_cell_as_written
 proc set_driving_cell {args} {}
+
+# SOURCE_DIR names another copy of the constraints, such as an ECO's,
+# whose SDC sources its parts by paths from that root.
+if {[info exists ::env(SOURCE_DIR)]} {
+    cd $::env(SOURCE_DIR)
+}
 set ::clock_tree_built 1
 read_sdc constraints/${top}_func.sdc
 set_propagated_clock [all_clocks]

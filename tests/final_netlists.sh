@@ -4,12 +4,12 @@
 
 # Sourced by the gate-level checks after common/setup.sh. Writes
 # $WORK/netlists.f with the kit's cell and SRAM models and the routed
-# netlists of acq_sweep and hilsar_acq, or returns 1.
+# netlists of acq_sweep and hilsar_acq in $CHECK_BUILD, or returns 1.
 
 final_netlist() {
   local level=$1
-  local database=build/$level/final.odb
-  local netlist=build/$level/final.v
+  local database=$CHECK_BUILD/$level/final.odb
+  local netlist=$CHECK_BUILD/$level/final.v
 
   if [ ! -f "$database" ]; then
     echo "$CHECK: $database is missing, the level is not routed" >&2

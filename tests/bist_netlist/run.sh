@@ -22,8 +22,9 @@ source tests/final_netlists.sh
 final_netlists || { echo "$CHECK: FAIL, no netlists"; exit 1; }
 
 # The package gives the register offsets and macro indices
-{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "rtl/acq_pkg.sv"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/normal.f"
-{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "rtl/acq_pkg.sv"; echo "+define+BIST_FAULT_IN_CLEAN_RUN"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/fault.f"
+package=${SOURCE_DIR:+$SOURCE_DIR/}rtl/acq_pkg.sv
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "$package"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/normal.f"
+{ cat "$WORK/netlists.f"; echo "+incdir+tests/common"; echo "$package"; echo "+define+BIST_FAULT_IN_CLEAN_RUN"; echo "tests/bist_netlist/tb_bist_netlist.sv"; } > "$WORK/fault.f"
 
 # ----------------------------------------------------------------------------
 # Runs

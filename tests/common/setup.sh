@@ -4,7 +4,9 @@
 
 # Sourced by each check's run.sh with CHECK set. Leaves the shell in the
 # repository with WORK made, or stops the check with exit 2 when make did
-# not name the simulator or the kit is missing.
+# not name the simulator or the kit is missing. CHECK_BUILD names another
+# build folder, such as an ECO's, and SOURCE_DIR another copy of the RTL
+# and test cases. A relative path in either counts from the repository.
 
 cd "$(dirname "${BASH_SOURCE[0]}")/../.." || exit 1
 
@@ -17,7 +19,8 @@ if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
   exit 2
 fi
 
-WORK=build/$CHECK
+CHECK_BUILD=${CHECK_BUILD:-build}
+WORK=$CHECK_BUILD/$CHECK
 mkdir -p "$WORK"
 
 # Kit cell and SRAM models, for RTL and netlists alike

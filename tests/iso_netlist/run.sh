@@ -59,6 +59,17 @@ echo "$CHECK: $flop_count always-on flops, $output_count partition output ports"
   echo "  endtask"
 } > "$WORK/iso_design.svh"
 
+# The bench reads its cases by their path in the checkout, so another
+# source copy must hold the same files.
+if [ -n "${SOURCE_DIR:-}" ]; then
+  for file in $(grep -o 'tests/cases/[^"]*' tests/iso/tb_iso.sv); do
+    if ! cmp -s "$file" "$SOURCE_DIR/$file"; then
+      echo "$CHECK: FAIL, $SOURCE_DIR/$file differs from $file, which the bench reads" >&2
+      exit 1
+    fi
+  done
+fi
+
 # The RTL's bench, on the netlists
 {
   cat "$WORK/netlists.f"
