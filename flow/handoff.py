@@ -63,6 +63,7 @@ class Run:
         except (OSError, ValueError) as error:
             errors.append(f"{level}: no readable sign-off report at {report_path} ({error})")
             return
+        self.name = self.report.get("name", level)
         if self.report.get("top") != level:
             errors.append(f"{report_path}: a run of {self.report.get('top')}, not {level}")
         if self.report.get("verdict") in ("PARTIAL", "ERROR") or self.report.get("not_run"):
@@ -89,7 +90,7 @@ class Run:
                 parts.append(f"{label}: {', '.join(groups.pop(status))}")
         for status, names in sorted(groups.items()):
             parts.append(f"{status}: {', '.join(names)}")
-        return f"SIGNOFF {self.report['verdict']} {self.level}: {'; '.join(parts)}"
+        return f"SIGNOFF {self.report['verdict']} {self.name}: {'; '.join(parts)}"
 
 
 # ----------------------------------------------------------------------------
@@ -97,8 +98,9 @@ class Run:
 # ----------------------------------------------------------------------------
 
 class Collection:
-    def __init__(self, build, runs):
+    def __init__(self, build, level_dirs, runs):
         self.build = build
+        self.level_dirs = level_dirs
         self.runs = runs
         self.entries = []
         self.errors = []
@@ -119,12 +121,12 @@ class Collection:
             self.errors.append(f"{key}: missing")
             return
         if key not in run.inputs:
-            self.errors.append(f"{key}: the {level} run did not read it")
+            self.errors.append(f"{key}: the {run.name} run did not read it")
             return
         if sha256(source) != run.inputs[key]:
-            self.errors.append(f"{key}: differs from the file that the {level} run read")
+            self.errors.append(f"{key}: differs from the file that the {run.name} run read")
             return
-        self.entries.append((destination, source, level, f"read by the {level} run, SHA-256 equal"))
+        self.entries.append((destination, source, level, f"read by the {run.name} run, SHA-256 equal"))
 
     def written_by_run(self, destination, source, level):
         """A file of the run's own folder, written between its start and its report."""
@@ -135,10 +137,10 @@ class Collection:
             return
         written = os.stat(source).st_mtime
         if not run.start <= written <= run.end:
-            self.errors.append(f"{key}: written at {stamp(written)}, outside the {level} run "
+            self.errors.append(f"{key}: written at {stamp(written)}, outside the {run.name} run "
                                f"({stamp(run.start)} to {stamp(run.end)})")
             return
-        self.entries.append((destination, source, level, f"written by the {level} run"))
+        self.entries.append((destination, source, level, f"written by the {run.name} run"))
 
     def newer_than_layout(self, destination, source, level):
         """A view that no run read, made after the final layout."""
@@ -146,7 +148,7 @@ class Collection:
         if not os.path.exists(source):
             self.errors.append(f"{key}: missing")
             return
-        layout = [os.path.join(self.build, level, name) for name in ("final.odb", "final.def")]
+        layout = [os.path.join(self.level_dirs[level], name) for name in ("final.odb", "final.def")]
         for path in layout:
             if not os.path.exists(path):
                 self.errors.append(f"{self.relative(path)}: missing, so {key} can't be dated")
@@ -261,52 +263,132 @@ def ir_report(rail, shares):
 
 
 # ----------------------------------------------------------------------------
+# Earlier release
+# ----------------------------------------------------------------------------
+
+RELEASE_LINE = re.compile(r"# Hand-off of \S+, release (\S+), ")
+RUN_LINE = re.compile(r"# run (\S+): .* report SHA-256 ([0-9a-f]{64})$")
+
+
+class Earlier:
+    """An earlier release's hand-off, by its manifest, with every file that
+    the manifest lists held to its SHA-256."""
+
+    def __init__(self, path, errors):
+        self.path = path
+        self.release = None
+        self.files = {}
+        self.run_reports = {}
+        name = os.path.relpath(path, REPO_DIR)
+        try:
+            with open(path) as handle:
+                lines = handle.read().split("\n")
+        except OSError as error:
+            errors.append(f"{name}: cannot be read ({error})")
+            return
+        for number, line in enumerate(lines, 1):
+            release = RELEASE_LINE.match(line)
+            run = RUN_LINE.match(line)
+            fields = line.split("\t")
+            if release:
+                self.release = release.group(1)
+            elif run:
+                self.run_reports[run.group(1)] = run.group(2)
+            elif not line or line.startswith("# ") or line.startswith("sha256\tfile\t"):
+                continue
+            elif len(fields) >= 2 and re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+                self.files[fields[1]] = fields[0]
+            else:
+                errors.append(f"{name}:{number}: not a line of a hand-off manifest")
+        if self.release is None:
+            errors.append(f"{name}: names no release")
+        if not self.files:
+            errors.append(f"{name}: lists no file")
+        folder = os.path.dirname(path)
+        for file, digest in sorted(self.files.items()):
+            copy = os.path.join(folder, file)
+            if not os.path.exists(copy):
+                errors.append(f"{os.path.relpath(copy, REPO_DIR)}: missing, though its manifest lists it")
+            elif sha256(copy) != digest:
+                errors.append(f"{os.path.relpath(copy, REPO_DIR)}: differs from its manifest")
+
+    def status(self, destination, digest):
+        if destination not in self.files:
+            return "new"
+        return "equal" if self.files[destination] == digest else "differs"
+
+
+def frozen_outline(run):
+    """Whether the run's frozen check held the ports, pins and outline."""
+    items = {item["name"]: item.get("status") for item in run.report["checks"].get("frozen", {}).get("items", [])}
+    return all(items.get(name) == "pass" for name in ("ports", "pins", "outline"))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top-build", help="folder that holds the top's layout and views, default: --build")
+    parser.add_argument("--top-run", default=TOP, help="the top's sign-off run in BUILD/signoff")
+    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--compare-manifest", help="MANIFEST.tsv of an earlier release's hand-off")
     parser.add_argument("--out", default="build/handoff")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     out_dir = os.path.abspath(arguments.out)
 
+    # The partition always comes from the main build. An ECO's build tree
+    # links to it, but the top's run names its views under build/acq_sweep.
+    level_dirs = {PARTITION: os.path.join(build, PARTITION),
+                  TOP: os.path.join(os.path.abspath(arguments.top_build or build), TOP)}
+    run_names = {PARTITION: PARTITION, TOP: arguments.top_run}
+
     errors = []
-    runs = {level: Run(level, os.path.join(build, "signoff", level), errors) for level in LEVELS}
+    runs = {level: Run(level, os.path.join(build, "signoff", run_names[level]), errors) for level in LEVELS}
+    earlier = Earlier(os.path.abspath(arguments.compare_manifest), errors) if arguments.compare_manifest else None
     if any(run.report is None for run in runs.values()):
         return fail(errors, out_dir)
-    collection = Collection(build, runs)
+    collection = Collection(build, level_dirs, runs)
 
     # Layouts, by the DEF that each run read
     for level in LEVELS:
-        def_path = os.path.join(build, level, "final.def")
+        def_path = os.path.join(level_dirs[level], "final.def")
         key = collection.relative(def_path)
         if not os.path.exists(def_path):
             errors.append(f"{key}: missing")
         elif runs[level].inputs.get(key) != sha256(def_path):
-            errors.append(f"{key}: not the layout that the {level} run signed off")
+            errors.append(f"{key}: not the layout that the {runs[level].name} run signed off")
+
+    # The partition's run, as the top's run took it
+    partition_report = collection.relative(runs[PARTITION].report_path)
+    levels = {item["name"]: item.get("text", "")
+              for item in runs[TOP].report["checks"].get("levels", {}).get("items", [])}
+    if not levels.get(PARTITION, "").startswith(f"{partition_report} "):
+        errors.append(f"{collection.relative(runs[TOP].report_path)}: its levels check did not take {partition_report}")
 
     # GDS, netlists and parasitics of each level
     for level in LEVELS:
         run_dir = runs[level].folder
-        collection.read_by_run(f"gds/{level}.gds", os.path.join(build, level, "final.gds"), level)
+        collection.read_by_run(f"gds/{level}.gds", os.path.join(level_dirs[level], "final.gds"), level)
         collection.written_by_run(f"netlist/{level}.v", os.path.join(run_dir, "layout", "final.v"), level)
         collection.written_by_run(f"netlist/{level}.pg.v", os.path.join(run_dir, "layout", "final.pg.v"), level)
         corners = sorted(name for name in os.listdir(os.path.join(run_dir, "timing", MODES[0]))) \
             if os.path.isdir(os.path.join(run_dir, "timing", MODES[0])) else []
         if not corners:
-            errors.append(f"{level}: the run timed no corner of {MODES[0]}")
+            errors.append(f"{runs[level].name}: the run timed no corner of {MODES[0]}")
         for corner in corners:
             collection.written_by_run(f"spef/{level}_{corner}.spef",
                                       os.path.join(run_dir, "parasitics", f"{corner}.spef"), level)
 
     # Abstracts and timing views: the partition's as the top's run read them
-    views = os.path.join(build, PARTITION, "views")
+    views = os.path.join(level_dirs[PARTITION], "views")
     collection.read_by_run(f"lef/{PARTITION}.lef", os.path.join(views, f"{PARTITION}.lef"), TOP)
     for corner in VIEW_CORNERS:
         collection.read_by_run(f"lib/{PARTITION}_{corner}.lib", os.path.join(views, f"{PARTITION}_{corner}.lib"), TOP)
-    views = os.path.join(build, TOP, "views")
+    views = os.path.join(level_dirs[TOP], "views")
     collection.newer_than_layout(f"lef/{TOP}.lef", os.path.join(views, f"{TOP}.lef"), TOP)
     for corner in VIEW_CORNERS:
         collection.newer_than_layout(f"lib/{TOP}_{corner}.lib", os.path.join(views, f"{TOP}_{corner}.lib"), TOP)
@@ -315,7 +397,7 @@ def main():
     for mode in MODES:
         constraints = f"constraints/{TOP}_{mode}.sdc"
         if runs[TOP].inputs.get(constraints) != sha256(os.path.join(REPO_DIR, constraints)):
-            errors.append(f"{constraints}: not the constraints that the {TOP} run signed off")
+            errors.append(f"{constraints}: not the constraints that the {runs[TOP].name} run signed off")
         sdc = os.path.join(views, f"{TOP}_{mode}.sdc")
         collection.newer_than_layout(f"sdc/{TOP}_{mode}.sdc", sdc, TOP)
         if os.path.exists(sdc):
@@ -323,11 +405,11 @@ def main():
 
     # Power intent of the final netlist (make hilsar_acq-upf) and of the RTL,
     # and the runs' own reports
-    collection.newer_than_layout(f"upf/{TOP}.upf", os.path.join(build, TOP, f"{TOP}.upf"), TOP)
+    collection.newer_than_layout(f"upf/{TOP}.upf", os.path.join(level_dirs[TOP], f"{TOP}.upf"), TOP)
     collection.committed(f"upf/{TOP}_rtl.upf", os.path.join(REPO_DIR, RTL_UPF), TOP)
     for level in LEVELS:
         collection.entries.append((f"signoff/{level}_report.json", runs[level].report_path, level,
-                                   f"report of the {level} run"))
+                                   f"report of the {runs[level].name} run"))
     shares = ir_shares(runs, errors)
     for level in LEVELS:
         for rail, entries in shares.items():
@@ -360,28 +442,57 @@ def main():
         ir_lines.append(f"  {rail:<7} {scaled_pct:.4f} % at {IR_SCALE} times the workload's power "
                         f"(limit {IR_LIMIT_PCT} %), {verdict}")
 
+    # Against the earlier release, by SHA-256
+    digests = {destination: sha256(os.path.join(staging, destination))
+               for destination, source, level, check in collection.entries}
+    comparison = None
+    if earlier:
+        comparison = {destination: earlier.status(destination, digest) for destination, digest in digests.items()}
+        for destination, source, level, check in collection.entries:
+            same_run = earlier.run_reports.get(level) == sha256(runs[level].report_path)
+            if source and same_run and comparison[destination] != "equal":
+                errors.append(f"{destination}: {comparison[destination]} against release {earlier.release}, "
+                              f"though both come from the same {runs[level].name} run")
+        if frozen_outline(runs[TOP]) and comparison.get(f"lef/{TOP}.lef") != "equal":
+            errors.append(f"lef/{TOP}.lef: differs from release {earlier.release}, though the "
+                          f"{runs[TOP].name} run holds ports, pins and outline frozen")
+        if errors:
+            shutil.rmtree(staging, ignore_errors=True)
+            return fail(errors, out_dir)
+
     commit = subprocess.run(["git", "rev-parse", "HEAD"], cwd=REPO_DIR, capture_output=True, text=True).stdout.strip()
     modified = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=REPO_DIR,
                               capture_output=True, text=True).stdout.split("\n")
     modified = [line[3:] for line in modified if line.strip()]
     commit_text = commit + (f" with {len(modified)} modified" if modified else ", as committed")
 
-    summary = summary_text(runs, commit_text, modified, ir_lines, len(collection.entries) + 3)
+    summary = summary_text(runs, arguments.release, commit_text, modified, ir_lines, len(collection.entries) + 3,
+                           earlier, comparison)
     with open(os.path.join(staging, "summary.txt"), "w") as handle:
         handle.write(summary)
     collection.entries.append(("summary.txt", None, TOP, "made here"))
+    digests["summary.txt"] = sha256(os.path.join(staging, "summary.txt"))
+    if earlier:
+        comparison["summary.txt"] = earlier.status("summary.txt", digests["summary.txt"])
 
-    manifest = [f"# Hand-off of {TOP} at commit {commit_text}"]
+    manifest = [f"# Hand-off of {TOP}, release {arguments.release}, at commit {commit_text}"]
     for level in LEVELS:
         run = runs[level]
         manifest.append(f"# run {level}: {collection.relative(run.folder)}, {stamp(run.start)} to {stamp(run.end)} UTC, "
                         f"verdict {run.report['verdict']}, report SHA-256 {sha256(run.report_path)}")
-    manifest.append("sha256\tfile\trun\tsource\tbelongs")
+    columns = ["sha256", "file", "run", "source", "belongs"]
+    if earlier:
+        manifest.append(f"# compared with release {earlier.release}: {os.path.relpath(earlier.path, REPO_DIR)}")
+        columns.append(f"release {earlier.release}")
+    manifest.append("\t".join(columns))
     checksums = []
     for destination, source, level, check in sorted(collection.entries):
-        digest = sha256(os.path.join(staging, destination))
+        digest = digests[destination]
         source_text = collection.relative(source) if source else "-"
-        manifest.append(f"{digest}\t{destination}\t{level}\t{source_text}\t{check}")
+        row = [digest, destination, level, source_text, check]
+        if earlier:
+            row.append(comparison[destination])
+        manifest.append("\t".join(row))
         checksums.append(f"{digest}  {destination}")
     with open(os.path.join(staging, "MANIFEST.tsv"), "w") as handle:
         handle.write("\n".join(manifest) + "\n")
@@ -395,8 +506,8 @@ def main():
     return 0
 
 
-def summary_text(runs, commit_text, modified, ir_lines, file_count):
-    lines = [f"Hand-off of {TOP} with {PARTITION} (generated by make handoff, flow/handoff.py)", "",
+def summary_text(runs, release, commit_text, modified, ir_lines, file_count, earlier, comparison):
+    lines = [f"Hand-off of {TOP} with {PARTITION}, release {release} (generated by flow/handoff.py)", "",
              f"Commit   {commit_text}",
              f"Files    {file_count}, with their SHA-256 and origin in MANIFEST.tsv", ""]
     lines.append("Sign-off runs")
@@ -413,13 +524,17 @@ def summary_text(runs, commit_text, modified, ir_lines, file_count):
                     lines.append(f"    {check['status']} {name}/{item['name']}: {text}")
     lines.append("")
 
+    # A run without rows of its own is held to its level's, which are the
+    # figures of the release before it.
+    with open(os.path.join(REPO_DIR, "runs", "signoff.csv"), newline="") as handle:
+        rows = list(csv.DictReader(handle))
     lines.append("Figures of runs/signoff.csv")
     lines.append(f"  {'level':<11} {'figure':<34} {'recorded':>12} {'this run':>12}")
-    with open(os.path.join(REPO_DIR, "runs", "signoff.csv"), newline="") as handle:
-        for row in csv.DictReader(handle):
-            if row["name"] not in runs:
-                continue
-            value = runs[row["name"]].figures.get(row["figure"])
+    for level in LEVELS:
+        run = runs[level]
+        recorded = [row for row in rows if row["name"] == run.name] or [row for row in rows if row["name"] == level]
+        for row in recorded:
+            value = run.figures.get(row["figure"])
             value_text = "missing" if value is None else f"{value:.6g}"
             lines.append(f"  {row['name']:<11} {row['figure']:<34} {float(row['value']):>12.6g} {value_text:>12}")
     lines.append("")
@@ -427,6 +542,20 @@ def summary_text(runs, commit_text, modified, ir_lines, file_count):
     lines.append("Static IR drop, both levels added (ir/RAIL.txt)")
     lines += ir_lines
     lines.append("")
+
+    if earlier:
+        lines.append(f"Files against release {earlier.release} by SHA-256 ({os.path.relpath(earlier.path, REPO_DIR)}), "
+                     "this summary aside")
+        for status in ("equal", "differs", "new"):
+            names = sorted(name for name, found in comparison.items() if found == status)
+            if names:
+                lines.append(f"  {status} ({len(names)})")
+                lines += [f"    {name}" for name in names]
+        dropped = sorted(set(earlier.files) - set(comparison) - {"summary.txt"})
+        if dropped:
+            lines.append(f"  not in release {release} ({len(dropped)})")
+            lines += [f"    {name}" for name in dropped]
+        lines.append("")
 
     # Sources of the runs that this checkout no longer holds as they were
     changed = []
