@@ -38,7 +38,7 @@ passed, ``lock`` and ``record`` among them (N/A: ``frozen``, ``rebuilt``,
 ``levels`` and ``faults``). Run 26, the top's sign-off with ``--release``
 on the same build at commit db8696d, ends in SIGNOFF PASS with 32 checks
 passed (N/A: ``frozen`` and ``faults``), its ``levels`` check reading run
-25. Release 1.0 is this state (tag ``v1.0``).
+25. Release 1.0 is this state, commit d1ac786.
 
 2 Hand-off Views
 ================
@@ -118,8 +118,13 @@ has the SHA-256 that run 23 recorded in the clean build.
 ``make test-handoff-sdc`` times the top afresh in every mode on the
 hand-off netlist, SPEF, SDC and partition models, with the Liberty that
 the sign-off reads, and compares each worst slack with run 24's within
-10 ps. Its results are listed below. Every session left 4 drivers without
-parasitics, which the check counts but does not name. The same target shows
+10 ps. Its results are listed below. Every session leaves 4 drivers
+without parasitics, which the check names. Three are the inputs that the
+block does not read (``apb_paddr[1:0]`` and ``apb_penable``, listed as
+unread in the sign-off configuration). The fourth is the tie cell
+``_1375_``, which drove ``test_scan_out[3:0]`` in the synthesized netlist
+until scan stitching took those ports over, and now drives nothing. None
+of the four has a wire, so there is nothing to annotate. The same target shows
 the check fail on a copy with the ``clk`` period cut to 6.8 ns (setup
 slack 0.0282 ns, 342.0 ps below the sign-off's) and on a copy that
 sources a script. ``make test-handoff`` shows the hand-off stop, writing

@@ -65,10 +65,21 @@ read_spef $handoff/spef/${top}_$extraction.spef
 # Worst slack
 # ----------------------------------------------------------------------------
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> unannotated listing]} {
     error "cannot read report_parasitic_annotation"
 }
+
+# The drivers without parasitics are named beside the result.
+set drivers [split [string trim $listing] \n]
+if {[llength $drivers] != $unannotated} {
+    error "report_parasitic_annotation names [llength $drivers] of $unannotated unannotated drivers"
+}
+set channel [open [file rootname $result]_unannotated.txt w]
+foreach driver $drivers {
+    puts $channel [string trim $driver]
+}
+close $channel
 
 set channel [open $result.new w]
 puts $channel "setup [worst_slack -max]"
