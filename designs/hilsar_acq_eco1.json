@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/acq_model.py",
+  "model": "build/eco1/src/model/acq_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

@@ -484,6 +484,18 @@ reference cycle plus its cycle field. The files are listed below.
    * - ``sweep_best.hex``
      - Best index, set, rate word and score for counts 1, 2, 3, 255 and 256.
        For 255 and 256 the pick is hypothesis 40 (rate word 2.36).
+   * - ``live_hyst_*_in.hex``, ``_out.hex``, ``_lock.hex``
+     - Release 1.1, written by the ECO's patched model. Loops open, FLL off,
+       rate word 2.0, set 0 and window 4, with on-time samples trimmed so
+       that each block's value hits its target. ``band`` places blocks at
+       ``threshold``, at ``threshold`` - ``hysteresis`` and one below them,
+       ``zero`` has ``hysteresis`` 0, ``ceiling`` has ``threshold`` 4097
+       and ``floor`` ``threshold`` -32768 with ``hysteresis`` 255 on
+       full-scale blocks, and ``restart`` starts inside the band after a
+       restart or ``rst_n``.
+   * - ``live_hyst_band_writes.hex``
+     - LOCK_CFG writes of the band case, each with the span of cycles in
+       which it gives the same blocks
 
 A sample line is {cycle[31:0], i[11:0], q[11:0]}, an output line
 {cycle[31:0], strobe[3:0], i[11:0], q[11:0]}, a snapshot line

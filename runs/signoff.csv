@@ -29,3 +29,20 @@ hilsar_acq,setup_slack_ns,0.370224
 hilsar_acq,synth_cells,26656
 hilsar_acq,timed_endpoints,28999
 hilsar_acq,wire_length_um,1.60501e+06
+hilsar_acq_eco1,bench_live_latency_cycles,10
+hilsar_acq_eco1,bench_live_latency_rail_off_cycles,10
+hilsar_acq_eco1,bench_loop_latency_cycles,13
+hilsar_acq_eco1,bench_replay_cycles,8216
+hilsar_acq_eco1,cell_area_um2,436082
+hilsar_acq_eco1,core_area_um2,1.1266e+06
+hilsar_acq_eco1,die_area_um2,3.31919e+06
+hilsar_acq_eco1,excepted_endpoints,3174
+hilsar_acq_eco1,exceptions,15
+hilsar_acq_eco1,hold_slack_ns,0.09054
+hilsar_acq_eco1,max_delays_ns,67.142
+hilsar_acq_eco1,period_ns,7.142
+hilsar_acq_eco1,power_mw,52.6664
+hilsar_acq_eco1,setup_slack_ns,0.26077
+hilsar_acq_eco1,synth_cells,26817
+hilsar_acq_eco1,timed_endpoints,29095
+hilsar_acq_eco1,wire_length_um,1.62586e+06
