@@ -187,12 +187,22 @@ ECO1_VIEWS_CHECK := $(ECO1)/views_check
 ECO1_TOP_VIEWS   := $(ECO1)/hilsar_acq/views
 ECO1_UPF         := $(ECO1)/hilsar_acq/hilsar_acq.upf
 ECO1_UPF_CHECK   := $(ECO1)/upf_check
-ECO1_CHECKS      := scan-shift bist-netlist iso-netlist flat views upf floorplan-top kit-macros
+ECO1_CHECKS      := xreset iso scan-shift bist-netlist iso-netlist flat views upf floorplan-top kit-macros
 
 # Inputs that must exist
 define eco1_require
 @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 endef
+
+# Four-state checks of the patched RTL: no control output unknown after
+# reset, and isolation with VDD_SW off
+eco1-test-xreset:
+	$(call eco1_require,$(ECO1_SRC)/rtl/files.f)
+	CHECK_BUILD=$(ECO1) SOURCE_DIR=$(ECO1_SRC) SIMULATION="$(SIMULATION)" tests/xreset/run.sh
+
+eco1-test-iso:
+	$(call eco1_require,$(ECO1_SRC)/rtl/files.f)
+	CHECK_BUILD=$(ECO1) SOURCE_DIR=$(ECO1_SRC) SIMULATION="$(SIMULATION)" tests/iso/run.sh
 
 # Scan flush, March C- and isolation on the final netlists
 eco1-test-scan-shift:

@@ -37,7 +37,7 @@ kit_models() {
 
 # RTL sources without comments or blank lines
 rtl_sources() {
-  sed -e 's|//.*||' -e '/^[[:space:]]*$/d' rtl/files.f
+  sed -e 's|//.*||' -e '/^[[:space:]]*$/d' -e "s|^|${SOURCE_DIR:+$SOURCE_DIR/}|" "${SOURCE_DIR:-.}/rtl/files.f"
 }
 
 # One simulation of the list $WORK/NAME.f, logged in $WORK/NAME.log

@@ -33,9 +33,11 @@ def local_names(entries, scope):
 def main():
     output, work = sys.argv[1], sys.argv[2]
     os.makedirs(work, exist_ok=True)
-    with open("rtl/files.f") as handle:
+    # SOURCE_DIR names another copy of the RTL, such as an ECO's.
+    root = os.environ.get("SOURCE_DIR", "")
+    with open(os.path.join(root, "rtl", "files.f")) as handle:
         sources = [line.split("//")[0].strip() for line in handle]
-    sources = [source for source in sources if source]
+    sources = [os.path.join(root, source) for source in sources if source]
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     libraries = [os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
