@@ -38,7 +38,8 @@ passed, ``lock`` and ``record`` among them (N/A: ``frozen``, ``rebuilt``,
 ``levels`` and ``faults``). Run 26, the top's sign-off with ``--release``
 on the same build at commit db8696d, ends in SIGNOFF PASS with 32 checks
 passed (N/A: ``frozen`` and ``faults``), its ``levels`` check reading run
-25. Release 1.0 is this state, commit d1ac786.
+25. Release 1.0 is this state, commit d1ac786. Release 1.1, an ECO on
+this release's top, is described in Section 9.
 
 2 Hand-off Views
 ================
@@ -767,3 +768,115 @@ them:
   with the chip's own uncertainty and derates on the models. The models
   rest on revision 0.1.4 of the standard cells and the block's sign-off on
   revision 0.1.3 (Section 3.1).
+
+9 Release 1.1
+=============
+
+9.1 Change
+----------
+
+Release 1.1 adds a hysteresis to the lock detector. ``LOCK_CFG[31:24]`` is
+``hysteresis`` (read-write, reset 0, unsigned, in LSBs of the metric).
+While ``live_lock`` is 1, a block keeps it at a value of at least
+``threshold`` - ``hysteresis``, so a metric that hovers at the threshold no
+longer toggles ``rail_lock`` from block to block. The specification's
+Section 5.9 and the interface's Sections 3.2 and 4 give the rule, the
+cycles in which LOCK_CFG is taken and the outcome of a write in mid-block.
+With ``hysteresis`` 0 the block behaves as release 1.0, which reads the
+field as 0. Software must write bits 31:24 as the hysteresis and not as
+the sign of a negative ``threshold``, and can tell the releases apart by
+writing the field and reading it back, since the ID register is the same.
+
+The rail sequence of Section 6.3 is unchanged. Software waits for
+``rail_lock`` before it sets ``pd_req``, and the chip waits for
+``rail_off_ok`` before it cuts VDD_SW. The hysteresis only keeps
+``rail_lock`` steadier while software waits.
+
+The change was made as an ECO on release 1.0's routed top
+(``flow/hilsar_acq/eco1.tcl``, record ``runs/27_eco1.rst``). The partition,
+its GDS and views are release 1.0's, and the top's ports, pins, outline,
+placement and clock tree are frozen except for the changed cells. Its
+sign-off runs are run 27 (whole, recorded) and run 28 (release bars), both
+SIGNOFF PASS.
+
+9.2 Views
+---------
+
+``make handoff`` now writes release 1.1's hand-off into ``build/handoff``,
+and ``make handoff-1.0`` writes release 1.0's into ``build/handoff_1.0``.
+Both hold the 44 files of Section 2. The views of release 1.1 that equal
+release 1.0's by SHA-256, and those that replace them, are listed below,
+as the working build's hand-off after run 28 gave them. The committed
+copies of the top's views are in ``views/hilsar_acq_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Against 1.0
+     - Files
+   * - Equal (19)
+     - ``lef/hilsar_acq.lef`` (ports, pins and outline frozen), every file
+       of ``acq_sweep`` (GDS, netlists, LEF, Liberty, SPEF, IR reports and
+       its sign-off report), the top's VDD_SW IR report (that rail feeds
+       only the partition), and ``upf/hilsar_acq_rtl.upf``
+   * - Replaced (22)
+     - ``gds/hilsar_acq.gds``, ``netlist/hilsar_acq.v`` and ``.pg.v``,
+       ``lib/hilsar_acq_*.lib``, ``spef/hilsar_acq_*.spef``, the four
+       ``sdc/hilsar_acq_MODE.sdc``, ``upf/hilsar_acq.upf``, the top's
+       VDD_AO and VSS IR reports, the three summed ``ir/RAIL.txt`` and the
+       top's sign-off report
+   * - Made anew (3)
+     - ``summary.txt``, ``MANIFEST.tsv``, ``MANIFEST.sha256``
+
+The hand-off SDC differs in its port budgets' reference pins. The budgets
+count from the mean arrival of the clock tree at the port registers, and
+the eight new flops moved that mean to another register. The netlist's
+UPF differs in its header, which names the ECO's database; its clamps and
+enable are those of release 1.0.
+
+9.3 Figures
+-----------
+
+The top's figures of release 1.1 are listed below against release 1.0's.
+Those of release 1.1 come from run 27 and from the project's own checks on
+the ECO's layout in the working build, and the summed drops from the
+hand-off after run 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, every mode, slow corner
+     - +0.370 ns
+     - +0.261 ns, on the lock decision
+   * - Hold slack, every mode, fast corner
+     - +0.091 ns
+     - +0.091 ns
+   * - Flat setup and hold, both levels (kit Liberty 0.1.4)
+     - +0.117 ns, +0.055 ns
+     - +0.063 ns, +0.054 ns
+   * - Top's views against flat timing
+     - worst -4.1 ps
+     - worst -4.1 ps
+   * - Hand-off SDC against the sign-off
+     - within 1.1 ps
+     - within 1.1 ps
+   * - Power at the workload, typical corner
+     - 52.60 mW
+     - 52.67 mW
+   * - IR drop of the top, VDD_AO, VDD_SW, VSS
+     - 0.069%, 0.021%, 0.096%
+     - 0.069%, 0.021%, 0.096%
+   * - Both levels added at 1.25 times the power, VDD_AO, VDD_SW, VSS
+     - 0.086%, 0.091%, 0.183%
+     - 0.086%, 0.091%, 0.183%
+   * - Scan chains 0 to 3 of the top
+     - 903, 903, 901, 134 flops
+     - 907, 907, 901, 134 flops
+
+The power and drops of VDD_SW and VSS rest on the partition's own workload
+run, as in Section 5.2, and are upper estimates.
