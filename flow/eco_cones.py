@@ -3,15 +3,8 @@
 # eco_cones.py  Changed registers and their fan-in cones
 # ============================================================================
 
-"""Compare two synthesized netlists of one design register by register and
-write the edits that bring the new one's changed cones into the old layout.
-
-Both netlists are cut at every sequential cell, macro and black box. Each
-cut output and input port gets the same random words in both, and every cut
-input and output port is compared. A sink whose words differ, or that only
-the new netlist has, is changed. Equal words are not a proof, so the ECO's
-final netlist is proved against the new synthesis afterwards.
-"""
+"""Changed registers of a new netlist and the edits that bring their cones
+into the layout."""
 
 import argparse
 import random
@@ -335,6 +328,11 @@ def random_words(seed, density=0):
     return words
 
 
+# Both netlists are cut at every sequential cell, macro and black box, and
+# each cut output and input port gets the same random words in both. A sink
+# whose words differ, or that only the new netlist has, is changed. Equal
+# words are no proof, so the final netlist is proved against the new
+# synthesis afterwards.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="netlist that the layout was built from")

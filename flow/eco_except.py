@@ -3,9 +3,7 @@
 # eco_except.py  Frozen exceptions of an ECO from its change list
 # ============================================================================
 
-"""Rewrite the except list of a sign-off configuration's [frozen] table with
-the cells that an ECO removed, as its layout script listed them, and the
-patterns of its new clock sinks."""
+"""Frozen exceptions of an ECO from its layout script's change list."""
 
 import argparse
 import re
