@@ -312,3 +312,53 @@ ones.
      - 0 (deck)
      - 54.6%
      - 23_release.rst
+   * - 27a
+     - ``hilsar_acq_eco1``, first ECO layout
+     - ECO, partial sign-off
+     - -0.331
+     - -0.331
+     - +0.091
+     - 0
+     - 0
+     - 54.8%
+     - 27_eco1.rst
+   * - 27b
+     - ``hilsar_acq_eco1``, layout gates matched, repair of new nets
+     - ECO, partial sign-off
+     - +0.131
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 54.8%
+     - 27_eco1.rst
+   * - 27c
+     - ``hilsar_acq_eco1``, biased match, second repair only on a miss
+     - ECO, partial sign-off
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 54.8%
+     - 27_eco1.rst
+   * - 27
+     - ``hilsar_acq_eco1``, whole sign-off at 78d4123, recorded
+     - SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst
+   * - 28
+     - ``hilsar_acq_eco1``, release bars at bf9d760
+     - release, SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst

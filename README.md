@@ -11,62 +11,73 @@ hardened partition `acq_sweep` on VDD_SW, with ten SRAMs in all.
 
 ![hilsar_acq routed, acq_sweep in the south](doc/layout_top.png)
 
-The picture is the routed top level (`flow/picture.tcl` on
-`build/hilsar_acq/6_final.def`), with the partition as its abstract in the
-south and the two coefficient SRAMs on the north edge. It was drawn again
-from the final layout of runs 23 to 26 and is equal to the committed one
-byte for byte. `runs/acq_sweep_routed.png` shows the routed partition.
+The picture is the routed top level of release 1.1 (`flow/picture.tcl` on
+`build/eco1/hilsar_acq/6_final.def`, the ECO's final layout of runs 27 and
+28), with the partition as its abstract in the south and the two
+coefficient SRAMs on the north edge. The ECO's cells lie among release
+1.0's in the north band, which the picture does not tell apart.
+`runs/acq_sweep_routed.png` shows the routed partition.
 
-**Status: signed off, SIGNOFF PASS on both levels at the release bars.**
-A clean clone of commit 1991e80 ran `make signoff` in 134 minutes 8 seconds
-(runs 23 and 24, SIGNOFF PASS on both levels, every own check passed),
-with other runs beside it. The working build, whose layouts and netlists
-are equal to the clean build's byte for byte, then passed
-`signoff run --release` on the partition (run 25, commit a44ff0d) and on
-the top (run 26, commit db8696d), its `levels` check reading run 25. This
-state is release 1.0 (below).
+**Status: releases 1.0 and 1.1 signed off, SIGNOFF PASS at the release
+bars.** Release 1.0 (commit d1ac786, design at db8696d) passed its whole
+sign-off in a clean build of commit 1991e80 (runs 23 and 24) and the
+release bars in the working build (runs 25 and 26). Release 1.1 adds the
+lock hysteresis of ECO 1, a scripted functional ECO on release 1.0's
+routed top with the partition unchanged. Its own sign-off configuration
+passed whole with `--record` (run 27, commit 78d4123) and at the release
+bars (run 28, commit bf9d760), with 283 cells added, 116 removed and none
+moved. A clean clone of commit bf9d760 is being built and signed off with
+`make signoff` (all three configurations and the own checks); it had not
+finished at this commit, so its verdicts and time are not yet given. In
+that build the ECO's final layout and the top's netlist of 1.0 came out
+equal byte for byte to the working build's.
 The RTL is frozen at commit 4a16d95; commit 341ca53 merged the three SRAM
 wrappers after it, with equal netlists but for the macros' instance paths.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result. Runs 23 and 24 are the whole sign-off runs of the partition and the
-top in the clean build of commit 1991e80, and the project's checks ran in
-`make signoff` on the same layouts (records in `runs/`).
+result of each release. Release 1.0's figures come from runs 23 and 24, the
+whole sign-off runs of the partition and the top in the clean build of
+commit 1991e80, and from the project's checks in that build. Release 1.1
+keeps release 1.0's partition, so its partition figures are release
+1.0's. Its top figures come from run 27, the ECO's whole sign-off, and from
+the project's checks on the ECO's layout in the working build of commit
+bf9d760 (records in `runs/`).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Standard cells, `LANES` = 2 | about 31,000 (estimate) | 60,693 at synthesis (26,656 top, 34,037 partition); a multiplier costs about 1,000 cells in this kit and each of the three Farrow interpolators holds eight | runs 23 and 24 |
-| Die area, frozen outline | 3,320,000 um2 (top), 2,100,000 um2 (partition) | 3,319,187 um2 (2,567.52 x 1,292.76 um), 2,099,127 um2 (2,547.36 x 824.04 um) | runs 23 and 24 |
-| Live latency, closing sample to output | 14 cycles | 10 cycles | top bench `test=workload`, run 24 |
-| Live latency with VDD_SW off | equal | 10 cycles, equal | top bench `test=rail_off_live`, run 24 |
-| Timing loop, error to NCO | 18 cycles | 13 cycles | top bench `test=workload` (matches the model at 13, not at 12 or 14) |
-| Replay period | 8,300 cycles | 8,209 cycles at the partition's ports, to the cycle; 8,216 as polled through APB | partition bench `test=workload` (run 23), top bench (run 24) |
-| Placed setup within 5% of the period | -0.36 ns | -0.143 ns (`acq_sweep`), +0.371 ns (`hilsar_acq`) | runs 01 and 04 |
-| Utilization at placement | 52% +/- 3 | 53.3% (`hilsar_acq`), 54.8% (`acq_sweep`) | `make test-floorplan-top` (clean build), `make test-floorplan` |
-| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | runs 23 and 25 |
-| Hold, `acq_sweep` | 0 ns | +0.075 ns | runs 23 and 25 |
-| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.370 ns | runs 24 and 26 |
-| Hold, `hilsar_acq` | 0 ns | +0.091 ns | runs 24 and 26 |
-| Flat setup and hold of both levels, every mode | 0 ns | setup +0.117 ns, hold +0.055 ns | `make test-flat`, clean build of 1991e80 |
-| Top's Liberty views against flat timing | 3 ps + 0.3% an arc | every arc within it at three corners; worst -4.1 ps on the 4.33 ns early clock-to-output arc of `test_scan_out[4]` | `make test-views`, clean build of 1991e80 |
-| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.137 ns (top), 0.184 ns (partition), 0.323 ns flat; flat insertion 2.40 to 2.73 ns at the flops (mean 2.55 ns), SRAM clocks 0.53 ns ahead on average | runs 23 and 24, `make test-flat` |
-| Static IR drop per rail, both levels added, at 1.25 times the workload's power | 2% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | runs 23 and 24, `make handoff` |
-| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.069% (VDD_AO), 0.021% (VDD_SW) | run 24 |
-| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.052% (VDD_SW), 0.050% (VSS) | run 23 |
-| Power at the workload, typical corner | none given | 52.60 mW, of which 30.22 mW in the partition from its own bench's workload run, an upper estimate; with the partition in place in the top's workload run, 16.35 mW of 38.73 mW (run 21) | run 24 |
-| DRC and LVS, both levels | clean | clean | runs 23 to 26 |
-| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | runs 23 and 24 |
-| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | runs 23 to 26 |
-| Bench from three random starts and from all ones, both netlists | pass | pass | gatesim, runs 23 and 24 |
-| Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists | `make test-iso`, `make test-iso-netlist` |
-| No control output unknown after reset | none | none (RTL) | `make test-xreset` |
-| Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults in COEF A and SNAP 0 reported with their own macro and address | `make test-bist-netlist` |
-| Scan shift through all eight chains, final netlists | no wrong bit | 0 wrong or unknown bits | `make test-scan-shift` |
-| Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | `make test-kit-macros` |
-| Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | `make test-upf`, `make test-floorplan-top` |
-| Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | `make test-handoff-sdc`, clean build of 1991e80 |
+| Target | Limit | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|---|
+| Standard cells, `LANES` = 2 | about 31,000 (estimate) | 60,693 at synthesis (26,656 top, 34,037 partition); a multiplier costs about 1,000 cells in this kit and each of the three Farrow interpolators holds eight | 60,854 (26,817 top at the patched RTL's synthesis); in the layout 283 cells added and 116 removed | 23, 24, 27 |
+| Die area, frozen outline | 3,320,000 um2 (top), 2,100,000 um2 (partition) | 3,319,187 um2 (2,567.52 x 1,292.76 um), 2,099,127 um2 (2,547.36 x 824.04 um) | equal, outline frozen | 23, 24, 27 |
+| Live latency, closing sample to output | 14 cycles | 10 cycles | 10 cycles | top bench `test=workload`, 24, 27 |
+| Live latency with VDD_SW off | equal | 10 cycles, equal | 10 cycles, equal | top bench `test=rail_off_live`, 24, 27 |
+| Timing loop, error to NCO | 18 cycles | 13 cycles (matches the model at 13, not at 12 or 14) | 13 cycles | top bench `test=workload`, 24, 27 |
+| Replay period | 8,300 cycles | 8,209 cycles at the partition's ports, to the cycle; 8,216 as polled through APB | as 1.0 | partition bench `test=workload` (23), top bench (24, 27) |
+| Placed setup within 5% of the period | -0.36 ns | -0.143 ns (`acq_sweep`), +0.371 ns (`hilsar_acq`) | no placement stage | runs 01 and 04 |
+| Utilization at placement | 52% +/- 3 | 53.3% (`hilsar_acq`), 54.8% (`acq_sweep`) | no placement stage | `make test-floorplan-top` (clean build), `make test-floorplan` |
+| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | as 1.0 | 23, 25 |
+| Hold, `acq_sweep` | 0 ns | +0.075 ns | as 1.0 | 23, 25 |
+| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.370 ns | +0.261 ns, on the lock decision | 24, 26, 27, 28 |
+| Hold, `hilsar_acq` | 0 ns | +0.091 ns | +0.091 ns | 24, 26, 27, 28 |
+| Flat setup and hold of both levels, every mode | 0 ns | setup +0.117 ns, hold +0.055 ns | setup +0.063 ns, hold +0.054 ns | `make test-flat`, `make eco1-test-flat` |
+| Top's Liberty views against flat timing | 3 ps + 0.3% an arc | every arc within it at three corners; worst -4.1 ps on the 4.33 ns early clock-to-output arc of `test_scan_out[4]` | the same | `make test-views`, `make eco1-test-views` |
+| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.137 ns (top), 0.184 ns (partition), 0.323 ns flat; flat insertion 2.40 to 2.73 ns at the flops (mean 2.55 ns), SRAM clocks 0.53 ns ahead on average | top skew 0.137 ns | 23, 24, 27, `make test-flat` |
+| Static IR drop per rail, both levels added, at 1.25 times the workload's power | 2% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | 23, 24, 28, `make handoff` |
+| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.069% (VDD_AO), 0.021% (VDD_SW) | 0.096%, 0.069%, 0.021% | 24, 27 |
+| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.052% (VDD_SW), 0.050% (VSS) | as 1.0 | 23 |
+| Power at the workload, typical corner | none given | 52.60 mW, of which 30.22 mW in the partition from its own bench's workload run, an upper estimate; with the partition in place in the top's workload run, 16.35 mW of 38.73 mW (run 21) | 52.67 mW, with the same 30.22 mW | 24, 27 |
+| DRC and LVS, both levels | clean | clean | clean, the kit's extra DRC rules included | 23 to 28 |
+| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | 98.0% and 96.4% on the patched RTL and bench | 23, 24, 27 |
+| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | 87% and 80% on the patched RTL, the same draw and survivors | 23 to 28 |
+| Bench from three random starts and from all ones, both netlists | pass | pass | pass, eleven runs | gatesim, 23, 24, 27 |
+| Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists | none on the patched RTL and the final netlists | `make test-iso`, `make test-iso-netlist`, `make eco1-test-iso`, `make eco1-test-iso-netlist` |
+| No control output unknown after reset | none | none (RTL) | none (patched RTL) | `make test-xreset`, `make eco1-test-xreset` |
+| Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults in COEF A and SNAP 0 reported with their own macro and address | pass, with the planted faults | `make test-bist-netlist`, `make eco1-test-bist-netlist` |
+| Scan shift through all eight chains, final netlists | no wrong bit | 0 wrong or unknown bits | 0, chains of 907, 907, 901 and 134 flops in the top | `make test-scan-shift`, `make eco1-test-scan-shift` |
+| Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | equal | `make test-kit-macros`, `make eco1-test-kit-macros` |
+| Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | the same | `make test-upf`, `make eco1-test-upf` |
+| Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | within 1.1 ps in every mode | `make test-handoff-sdc` |
+| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | 27, 28 |
 
 ## Closed and open
 
@@ -106,6 +117,18 @@ Closed:
   fresh build. GDS are written without timestamps, so two builds of one
   layout give equal files.
 
+- ECO 1, the lock hysteresis of release 1.1: the change was reviewed
+  before its patch was written (findings H1 to H7 in
+  `doc/design_review.rst`), the patches in `eco/eco1` leave release 1.0's
+  files as they are, and `flow/hilsar_acq/eco1.tcl` makes the ECO on
+  release 1.0's routed top. The ECO's own sign-off configuration
+  (`signoff/hilsar_acq_eco1.toml`) holds the layout frozen and bounds the
+  change by goals, and passed whole (run 27) and at the release bars (run
+  28). The project's own checks pass on the ECO's layout and the patched
+  RTL (`make eco1-own-checks`), and the new bench run
+  `test=lock_hysteresis` fails 17 of its 553 checks on release 1.0's RTL,
+  as it must.
+
 Open, or met with a reason:
 - Four of the partition's 30 drawn mutants survive its bench (1, 4 and 11
   in the SRAM wrappers' read paths, 21 a leading-one position that no
@@ -125,27 +148,48 @@ Open, or met with a reason:
   smaller figure.
 - The top's bench reads the replay period by polling through APB and gives
   8,216 cycles; the partition's bench gives the exact 8,209.
-- The clean run's time (134 minutes) was taken with the release runs and
-  a second build beside it on the same machine, so it is longer than the
-  92 minutes of runs 21 and 22.
+- Release 1.0's clean run (134 minutes) was taken with the release runs
+  and a second build beside it on the same machine, so it is longer than
+  the 92 minutes of runs 21 and 22.
+- A window (`LOCK_CFG.window`) changed while a lock block is open can give
+  that block up to 10,240 symbols and a saturated value (review findings
+  H1 and H3). The logic is release 1.0's and unchanged, the documents give
+  the outcome and ask for the window to be written with the live path
+  stopped, and no bench run covers it.
+- The ECO's goals were derived from the patch's edit list before its first
+  whole sign-off run, but after partial runs of its script's development,
+  and once again when the cone shrank from 263 to 247 gates (record of
+  runs 27 and 28).
+- The ECO's layout script names new cells `eco1_g*` and reuses layout
+  gates by simulation, which is no proof; the sign-off's `equiv` and `rtl`
+  checks prove the result.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its sign-off runs read the design at commit
-db8696d; the commits up to the tag change only this README, the
-integration notes and the run records. It contains the RTL and both testbenches, the
-constraints of every mode, the synthesis and layout scripts, the sign-off
-configurations with their locked limits and `runs/signoff.csv`, and the
-top's committed views; `make signoff` and `make handoff` rebuild the rest.
+Each release is named by its commit, since tags do not reach the landed
+repository. Release 1.0 is commit d1ac786; its sign-off runs read the
+design at commit db8696d, and the commits up to d1ac786 change only this
+README, the integration notes and the run records. Release 1.1 is commit
+bf9d760, with ECO 1 on release 1.0's top; its release run (run 28)
+read the design there, and later commits change only documents, the own
+checks and the ECO scripts' comments. A release contains the RTL and testbenches (for
+1.1 with the patches in `eco/eco1`), the constraints of every mode, the
+synthesis, layout and ECO scripts, the sign-off configurations with their
+locked limits and `runs/signoff.csv`, and the top's committed views
+(`views/hilsar_acq` for 1.0, `views/hilsar_acq_eco1` for 1.1). `make
+signoff` and `make handoff` rebuild the rest; `make handoff-1.0` writes
+release 1.0's hand-off.
 
-| Level | Run | Verdict at the release bars |
-|---|---|---|
-| `acq_sweep` | 25 | SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| `hilsar_acq` | 26 | SIGNOFF PASS, 32 passed; not applicable: frozen, faults |
+| Release | Level | Run | Verdict at the release bars |
+|---|---|---|---|
+| 1.0 | `acq_sweep` | 25 | SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| 1.0 | `hilsar_acq` | 26 | SIGNOFF PASS, 32 passed; not applicable: frozen, faults |
+| 1.1 | `acq_sweep` | 25 | release 1.0's partition, unchanged |
+| 1.1 | `hilsar_acq_eco1` | 28 | SIGNOFF PASS, 33 passed; not applicable: faults |
 
 At a release the sign-off skips the kit's extra DRC rules for a design of
-over 10,000 cells; runs 23 and 24 ran them and passed. The items of
-"Open, or met with a reason" above are the release's known limits; none is
+over 10,000 cells; runs 23, 24 and 27 ran them and passed. The items of
+"Open, or met with a reason" above are the releases' known limits; none is
 a failing check.
 
 ## Use
@@ -161,15 +205,19 @@ versions are listed in `tools/README.rst`.
 | `make acq_sweep-place`, `make hilsar_acq-place` | a level through placement |
 | `make acq_sweep-gds`, `make hilsar_acq-gds` | a level through routing and GDS |
 | `make views` | the abstract and timing views of both levels |
-| `make signoff` | every level to GDS, the whole sign-off of each and the project's own checks |
-| `make handoff` | the hand-off views of the signed-off build in `build/handoff/`, with a manifest |
-| `make update-views` | the top's committed views (`views/hilsar_acq/`) renewed from the build, after a layout change |
+| `make signoff` | every level to GDS, ECO 1 included, the whole sign-off of each and the project's own checks |
+| `make eco1-layout`, `make eco1-gds` | ECO 1 on release 1.0's routed top, in `build/eco1/` |
+| `make eco1-signoff`, `make eco1-own-checks` | the ECO's whole sign-off and the project's own checks on its layout |
+| `make handoff` | release 1.1's hand-off views in `build/handoff/`, with a manifest compared with release 1.0's |
+| `make handoff-1.0` | release 1.0's hand-off views in `build/handoff_1.0/` |
+| `make update-views`, `make eco1-update-views` | the top's committed views of 1.0 and 1.1 renewed from the build, after a layout change |
 
 `.ci/run` installs what is missing and runs `make -j 3 test`: the lock,
-bench, coverage and mutant checks of both levels, equivalence of the
-partition's placed netlist, the early constraint checks, the partition's
-floorplan and the isolation and reset checks. It passed in a clean clone
-with an empty HOME in 15.4 minutes at commit db8696d.
+bench, coverage and mutant checks of both levels and of the ECO's patched
+design (`test-function-eco1`), equivalence of the partition's placed
+netlist, the early constraint checks, the partition's floorplan and the
+isolation and reset checks. It passed in a clean clone with an empty HOME
+in 18.2 minutes at commit bfaa08d.
 
 `build/` is a link to a folder outside the checkout; a fresh clone creates
 it as a plain folder.
@@ -183,3 +231,4 @@ it as a plain folder.
 | `doc/integration.rst` | hand-off views, supplies, rail sequence and test |
 | `doc/design_review.rst` | review findings and the runs that cover them |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
+| `runs/27_eco1.rst` | ECO 1: the patch, the ECO script's runs, its goals and sign-off |
