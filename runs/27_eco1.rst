@@ -280,10 +280,50 @@ does not change. Release 1.1 is this state: the ECO's top with release
 6 Clean Build
 =============
 
-A clean clone of commit bf9d760 with an empty build folder runs ``make -j 2
-signoff SIGNOFF_CORES=7``, which rebuilds release 1.0's two levels and the
-ECO from the checkout and signs off all three, each ``record`` check
-comparing with ``runs/signoff.csv``. In that build the ECO's synthesis and
-final DEF, and the top's final DEF of release 1.0, came out equal byte for
-byte to the working build's. The run had not finished when this record
-was written.
+A first clean clone, of commit bf9d760, ran ``make -j 2 signoff
+SIGNOFF_CORES=7``. Its sign-offs of ``acq_sweep`` and ``hilsar_acq``
+passed, and in that build the ECO's synthesis and final DEF, and the top's
+final DEF of release 1.0, came out equal byte for byte to the working
+build's. The machine was shut down while the ECO's sign-off ran, and its
+logs went with it, so it gave no verdict and no time.
+
+Runs 29 to 31 are the clean build that stands. Commit fcd528d has
+bf9d760's RTL, bench, constraints and layout steps; the later commits add
+the ECO's four-state checks to ``make signoff``, shorten comments in the
+ECO's scripts and change documents. A clean clone of it, on a new machine
+of the same kind with an empty build folder and an empty HOME, ran::
+
+   make -j 2 signoff SIGNOFF_CORES=7
+   make handoff test-handoff-sdc test-handoff
+
+The first ended with status 0 after 4,295 s (71 min 35 s), the second with
+status 0 after 60 s. Nothing else ran on the machine, while release 1.0's
+clean run of 134 minutes shared its machine with the working build's runs.
+The verdicts were:
+
+.. code-block:: text
+
+   acq_sweep        (run 29)  SIGNOFF PASS acq_sweep: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   hilsar_acq       (run 30)  SIGNOFF PASS hilsar_acq: 31 passed; not applicable: lock, frozen, faults
+   hilsar_acq_eco1  (run 31)  SIGNOFF PASS hilsar_acq_eco1: 32 passed; not applicable: lock, faults
+
+Each ``record`` check compared the run's figures with the rows of
+``runs/signoff.csv`` (15, 19 and 19 items) and passed, and both tops'
+``rebuilt`` checks found the views committed in ``views/hilsar_acq`` and
+``views/hilsar_acq_eco1`` equal to the rebuilt ones. Run 31 gave the frozen
+figures of runs 27 and 28: 283 cells added, 116 removed, none moved or
+resized, and 826 nets rerouted. Its mutants were the same draw with the
+same survivors (26 of 30 and 16 of 20). Every own check of release 1.0 and
+of the ECO passed in the same ``make``: flat timing (ECO: setup +0.063 ns,
+hold +0.054 ns), the views against flat timing, scan shift through all
+eight chains (907, 907, 901 and 134 flops in the ECO's top), BIST and
+isolation on the final netlists, the kit SRAMs, the floorplan, the power
+intent, the four-state reset and isolation checks on the patched RTL, and
+each check's planted failure.
+
+``make handoff`` wrote release 1.0's hand-off and release 1.1's, each of
+44 files, and release 1.1's manifest gives 19 files equal to release
+1.0's, 22 that replace them and the 3 made anew, as in Section 9.2 of the
+integration notes. ``make test-handoff-sdc`` found every mode within
+1.1 ps of run 31's slack, with the four drivers without parasitics named,
+and ``make test-handoff`` saw both planted faults stop the hand-off.

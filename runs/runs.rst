@@ -362,3 +362,33 @@ ones.
      - 0 (deck)
      - 54.8%
      - 27_eco1.rst
+   * - 29
+     - ``acq_sweep``, clean build of fcd528d
+     - SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 27_eco1.rst
+   * - 30
+     - ``hilsar_acq``, clean build of fcd528d
+     - SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 27_eco1.rst
+   * - 31
+     - ``hilsar_acq_eco1``, clean build of fcd528d
+     - SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst

@@ -26,11 +26,10 @@ lock hysteresis of ECO 1, a scripted functional ECO on release 1.0's
 routed top with the partition unchanged. Its own sign-off configuration
 passed whole with `--record` (run 27, commit 78d4123) and at the release
 bars (run 28, commit bf9d760), with 283 cells added, 116 removed and none
-moved. A clean clone of commit bf9d760 is being built and signed off with
-`make signoff` (all three configurations and the own checks); it had not
-finished at this commit, so its verdicts and time are not yet given. In
-that build the ECO's final layout and the top's netlist of 1.0 came out
-equal byte for byte to the working build's.
+moved. A clean clone of commit fcd528d, which has bf9d760's design files,
+rebuilt and signed off all three configurations with `make signoff` in 72
+minutes (runs 29 to 31, all SIGNOFF PASS, every own check passing), and
+made and checked release 1.1's hand-off in one more minute.
 The RTL is frozen at commit 4a16d95; commit 341ca53 merged the three SRAM
 wrappers after it, with equal netlists but for the macros' instance paths.
 
@@ -150,7 +149,9 @@ Open, or met with a reason:
   8,216 cycles; the partition's bench gives the exact 8,209.
 - Release 1.0's clean run (134 minutes) was taken with the release runs
   and a second build beside it on the same machine, so it is longer than
-  the 92 minutes of runs 21 and 22.
+  the 92 minutes of runs 21 and 22. The clean run of release 1.1 (runs 29
+  to 31, 72 minutes for all three configurations) had the machine to
+  itself.
 - A window (`LOCK_CFG.window`) changed while a lock block is open can give
   that block up to 10,240 symbols and a saturated value (review findings
   H1 and H3). The logic is release 1.0's and unchanged, the documents give
@@ -188,7 +189,11 @@ release 1.0's hand-off.
 | 1.1 | `hilsar_acq_eco1` | 28 | SIGNOFF PASS, 33 passed; not applicable: faults |
 
 At a release the sign-off skips the kit's extra DRC rules for a design of
-over 10,000 cells; runs 23, 24 and 27 ran them and passed. The items of
+over 10,000 cells; runs 23, 24, 27 and 29 to 31 ran them and passed.
+From a clean clone, `make signoff` rebuilds and signs off both releases
+whole: for 1.0 in runs 23 and 24 (commit 1991e80), for both in runs 29 to
+31 (commit fcd528d, 72 minutes, each `record` check equal to
+`runs/signoff.csv`). The items of
 "Open, or met with a reason" above are the releases' known limits; none is
 a failing check.
 
