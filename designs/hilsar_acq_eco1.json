@@ -75,7 +75,8 @@
       "+test=live_events",
       "+test=rail_off_live",
       "+test=workload",
-      "+test=lock_hysteresis"
+      "+test=lock_hysteresis",
+      "+test=lock_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,8 +193,10 @@ interface.
        window's block (up to 10,240 symbols), and says that ``window`` is
        written while the live path is stopped. The interface gives the
        outcome of a change in mid-block.
-     - Not covered by a bench run. The window's logic is unchanged from
-       release 1.0, whose sign-off covers its regular blocks
+     - ``test=lock_window`` of the patched bench: window 5 to 3 with 10
+       symbols in the open block gives a block of 8,200 symbols, value
+       32,767 and a rise of ``rail_lock`` at ``threshold`` 32,767, to the
+       cycle of the model
    * - H2
      - The sum's width was not given. A block of 10,240 symbols at the
        largest metric needs 27 signed bits, and a 26-bit sum would wrap and
@@ -210,7 +212,11 @@ interface.
      - Section 5.9 gives the cycles: the count is compared with w in cycle
        P + 9 and the value is formed in cycle P + 10. The interface applies
        the same rule to a write in progress.
-     - Not covered by a bench run, as H1
+     - ``test=lock_window``: writes of 3 to 1 and of 1 to 3 that end
+       ahead of the on-time sample whose count is 1 end that block at once
+       and lengthen it to 8 symbols. The write is made in a gap of 320
+       cycles in the inputs; a write that lands between cycles P + 9 and
+       P + 10 of a block's last sample is not placed by any run
    * - H4
      - ``rail_lock`` was said to follow "from its port register", which
        reads as P + 11 or P + 12, and the clearing cycle of a restart was

@@ -496,6 +496,15 @@ reference cycle plus its cycle field. The files are listed below.
    * - ``live_hyst_band_writes.hex``
      - LOCK_CFG writes of the band case, each with the span of cycles in
        which it gives the same blocks
+   * - ``live_lock_window_*.hex``
+     - Release 1.1's bench, written by the ECO's patched model. Inputs as in
+       the hysteresis cases, ``threshold`` 32767, ``hysteresis`` 0 and
+       window 5, with gaps of 320 cycles in which LOCK_CFG takes a new
+       window: 5 to 3 with 10 symbols in the open block, which then holds
+       8,200 symbols and saturates, 3 to 1 and 1 to 3, each ahead of the
+       on-time sample whose count is 1. ``_writes.hex`` gives each write's
+       span, and the generator checks the blocks' sizes (32, 32, 8,200, 8,
+       2, 8 and 8 symbols)
 
 A sample line is {cycle[31:0], i[11:0], q[11:0]}, an output line
 {cycle[31:0], strobe[3:0], i[11:0], q[11:0]}, a snapshot line

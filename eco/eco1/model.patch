@@ -1,7 +1,15 @@
 diff -ruN a/model/acq_model.py b/model/acq_model.py
 --- a/model/acq_model.py
 +++ b/model/acq_model.py
-@@ -182,7 +182,7 @@
+@@ -38,6 +38,7 @@
+ CAPTURE_SAMPLES = 2048
+ SCORE_FIRST_SAMPLE = 1024
+ LOCK_WINDOW_MAX = 12
++LOCK_COUNT_WRAP = 8192
+ 
+ 
+ def sat(value, bits):
+@@ -182,7 +183,7 @@
  class LiveConfig:
      def __init__(self, step=ONE, coef_set=0, loop_en=1, fll_en=1,
                   kp_shift=2, ki_shift=9, fll_shift=3, fll_ki_shift=12,
@@ -10,7 +18,7 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
                   loop_latency=LOOP_LATENCY):
          self.step = step
          self.coef_set = coef_set
-@@ -195,6 +195,7 @@
+@@ -195,6 +196,7 @@
          self.freq = freq
          self.lock_threshold = lock_threshold
          self.lock_window = lock_window
@@ -18,20 +26,24 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
          self.loop_latency = loop_latency
  
  
-@@ -209,12 +210,26 @@
+@@ -209,12 +211,31 @@
      return accepted
  
  
 -def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None):
 +def lock_settings(config, lock_writes, cycle):
-+    """Threshold and hysteresis that LOCK_CFG holds in the given cycle."""
++    """Threshold, hysteresis and window that LOCK_CFG holds in the given
++    cycle, the window limited to LOCK_WINDOW_MAX."""
 +    threshold = config.lock_threshold
 +    hysteresis = config.lock_hysteresis
-+    for write_cycle, written_threshold, written_hysteresis in lock_writes or []:
-+        if write_cycle <= cycle:
-+            threshold = written_threshold
-+            hysteresis = written_hysteresis
-+    return signed(threshold, 16), hysteresis & 0xFF
++    window = config.lock_window
++    for write in lock_writes or []:
++        if write[0] <= cycle:
++            threshold = write[1]
++            hysteresis = write[2]
++            if len(write) > 3:
++                window = write[3]
++    return signed(threshold, 16), hysteresis & 0xFF, min(window & 0xFF, LOCK_WINDOW_MAX)
 +
 +
 +def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None,
@@ -41,33 +53,50 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
      cycles are the clk cycles of in_valid at the block's port, rising.
      seed is None or (cycle of the seed load request, step, set).
      swap is None or (cycle of the CTRL.bank_sel write, words of the new bank).
-+    lock_writes is None or a list of (cycle, threshold, hysteresis), each
-+    held in LOCK_CFG from its cycle on; the window is not changed.
++    lock_writes is None or a list of (cycle, threshold, hysteresis) or
++    (cycle, threshold, hysteresis, window), each held in LOCK_CFG from its
++    cycle on; a write without a window keeps it.
      Returns the outputs as (out_valid cycle, i, q, strobe), the overrun count,
      the Gardner errors, the lock detector's updates and the final FLL word.
      """
-@@ -248,6 +263,7 @@
-     window = min(config.lock_window, LOCK_WINDOW_MAX)
+@@ -245,9 +266,9 @@
+     gardner_mid = (0, 0)
+     gardner_previous = (0, 0)
+ 
+-    window = min(config.lock_window, LOCK_WINDOW_MAX)
      lock_sum = 0
      lock_count = 0
 +    locked = 0
  
      seed_cycle = None
      history_i = [0, 0, 0]
-@@ -322,8 +338,11 @@
-                 lock_count += 1
-                 if lock_count == 1 << window:
+@@ -318,14 +339,22 @@
+                     fll_freq = sat(fll_freq + (fll_err >> config.fll_shift) + fll_rate, 24)
+                     freq_updates.append((detector_cycle + FLL_LATENCY, fll_freq))
+ 
++                # The count is compared with the window held in cycle P + 9
++                # and wraps at LOCK_COUNT_WRAP; the block's value is formed
++                # and judged with LOCK_CFG as held in cycle P + 10
+                 lock_sum += symbol_metric(gardner_mid, derotated)
+-                lock_count += 1
+-                if lock_count == 1 << window:
++                _, _, count_window = lock_settings(config, lock_writes, detector_cycle + 1)
++                if lock_count == (1 << count_window) - 1:
++                    threshold, hysteresis, window = lock_settings(config, lock_writes,
++                                                                  detector_cycle + 2)
                      metric = sat(lock_sum >> window, 16)
 -                    locked = metric >= signed(config.lock_threshold, 16)
 -                    lock_trace.append((detector_cycle + 3, metric, int(locked)))
-+                    threshold, hysteresis = lock_settings(config, lock_writes,
-+                                                          detector_cycle + 2)
 +                    lower = threshold - hysteresis if locked else threshold
 +                    locked = int(metric >= lower)
 +                    lock_trace.append((detector_cycle + 3, metric, locked))
                      lock_sum = 0
                      lock_count = 0
++                else:
++                    lock_count = (lock_count + 1) % LOCK_COUNT_WRAP
              else:
+                 gardner_mid = derotated
+ 
 diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
@@ -92,7 +121,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      if inputs:
          write(name + "_in.hex", sample_lines(cycles, values_i, values_q),
                "{cycle[31:0], i[11:0], q[11:0]}: in_valid cycle of each sample; " + comment)
-@@ -444,6 +445,171 @@
+@@ -444,6 +445,271 @@
  
  
  # ----------------------------------------------------------------------------
@@ -261,14 +290,115 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +
 +
 +# ----------------------------------------------------------------------------
++# Lock window changed in mid-block
++# ----------------------------------------------------------------------------
++
++# Inputs as in the hysteresis cases, with threshold 32767 and hysteresis 0,
++# and gaps in which LOCK_CFG takes a new window between two on-time
++# samples. Each entry of the plan is a run of symbols at one level,
++# with the window written ahead of its first symbol or None.
++WINDOW_THRESHOLD = 32767
++WINDOW_GAP = 320
++WINDOW_SPAN_MIN = 200
++
++
++def window_case(name, bank, window, plan, sizes, comment):
++    """One case from a restart whose blocks must hold the given numbers of
++    symbols; a trailing partial block is allowed."""
++    rng = np.random.default_rng(73)
++    symbols = []
++    gap_symbols = {}
++    for count, level, written in plan:
++        if written is not None:
++            gap_symbols[len(symbols)] = written
++        symbols += level_symbols(rng, level, count)
++
++    # Four inputs a symbol, one every four cycles; a gap goes ahead of the
++    # filler input between symbol k's mid and on-time samples
++    count = 4 * len(symbols)
++    cycles = []
++    cycle = 16
++    for index in range(count):
++        if index % 4 == 0 and index // 4 in gap_symbols:
++            cycle += WINDOW_GAP
++        cycles.append(cycle)
++        cycle += 4
++    values_i = [int(v) for v in rng.integers(-1500, 1500, count)]
++    values_q = [int(v) for v in rng.integers(-1500, 1500, count)]
++    for index, (ontime, mid) in enumerate(symbols):
++        values_i[1 + 4 * index], values_q[1 + 4 * index] = ontime
++        if index > 0:
++            values_i[4 * index - 1], values_q[4 * index - 1] = mid
++
++    config = model.LiveConfig(step=2 * model.ONE, coef_set=0, loop_en=0, fll_en=0, freq=0,
++                              lock_threshold=WINDOW_THRESHOLD, lock_window=window,
++                              lock_hysteresis=0)
++    plain = model.live_run(cycles, values_i, values_q, bank, config)
++    ontime = [out_cycle for out_cycle, _, _, strobe in plain["outputs"] if strobe]
++    if len(ontime) != len(symbols):
++        raise RuntimeError("%s: %d on-time outputs for %d symbols" % (name, len(ontime), len(symbols)))
++
++    # A write must be held in cycle P + 9 of symbol k (its on-time output's
++    # cycle less one) and not yet in cycle P + 10 of symbol k - 1
++    spans = []
++    lock_writes = []
++    for symbol, written in sorted(gap_symbols.items()):
++        first = ontime[symbol - 1] + 2
++        last = ontime[symbol] - 3
++        if last - first < WINDOW_SPAN_MIN:
++            raise RuntimeError("%s: span of %d cycles ahead of symbol %d" % (name, last - first, symbol))
++        spans.append((first, last, written))
++        lock_writes.append(((first + last) // 2, WINDOW_THRESHOLD, 0, written))
++    result = live_case(name, cycles, values_i, values_q, bank, config, comment,
++                       lock_writes=lock_writes)
++    for index, (first, last, _) in enumerate(spans):
++        for edge in (first, last):
++            moved = list(lock_writes)
++            moved[index] = (edge,) + lock_writes[index][1:]
++            trial = model.live_run(cycles, values_i, values_q, bank, config, lock_writes=moved)
++            if trial["lock"] != result["lock"]:
++                raise RuntimeError("%s: LOCK_CFG write %d depends on its cycle" % (name, index))
++
++    # Symbols of each block, from the on-time output of its last symbol
++    ends = [ontime.index(cycle - 1) for cycle, _, _ in result["lock"]]
++    found = [end - start for start, end in zip([-1] + ends, ends)]
++    if found != sizes:
++        raise RuntimeError("%s: blocks of %s symbols, expected %s" % (name, found, sizes))
++
++    write(name + "_lock.hex", lock_lines(result),
++          "{cycle[31:0], metric[15:0], lock[3:0]}: cycle from which LIVE_MON and live_lock show "
++          "each block; blocks of %s symbols" % ", ".join(str(size) for size in sizes))
++    write(name + "_writes.hex",
++          ["%08x%08x%08x" % (first, last, WINDOW_THRESHOLD | written << 16)
++           for first, last, written in spans],
++          "{first[31:0], last[31:0], LOCK_CFG[31:0]}: cycles within which a LOCK_CFG "
++          "write of a new window applies to the on-time sample after it")
++    return result
++
++
++def window_cases(bank):
++    # Window 5 to 3 with 10 symbols in the open block, whose count wraps at
++    # 8,192 and ends it after 8,200 symbols with a saturated value that
++    # reaches the threshold 32767 (review finding H1). Window 3 to 1 ahead
++    # of the symbol whose count is 1, which ends that block at once, and 1
++    # to 3 ahead of the same count, which lengthens it (finding H3).
++    plan = [(64, 600, None), (10, 700, None), (8190, 700, 3), (8, 500, None),
++            (1, 600, None), (1, 600, 1), (1, 600, None), (7, 600, 3), (8, 600, None),
++            (3, 600, None)]
++    window_case("live_lock_window", bank, 5, plan, [32, 32, 8200, 8, 2, 8, 8],
++                "loops open, rate word 2.0, set 0, threshold 32767, window changed in mid-block")
++
++
++# ----------------------------------------------------------------------------
  # Cases
  # ----------------------------------------------------------------------------
  
-@@ -585,6 +751,7 @@
+@@ -585,6 +851,8 @@
            "cycles after the one in which in_valid presents the last captured sample")
  
      rail_sweep_case(bank)
 +    hysteresis_cases(bank)
++    window_cases(bank)
      return 0
  
  

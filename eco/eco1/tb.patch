@@ -1,7 +1,7 @@
 diff -ruN a/tb/tb_hilsar_acq.sv b/tb/tb_hilsar_acq.sv
 --- a/tb/tb_hilsar_acq.sv
 +++ b/tb/tb_hilsar_acq.sv
-@@ -154,18 +154,19 @@
+@@ -154,18 +154,20 @@
      $display("test %s, %0d lanes", test_name, LANES);
  
      case (test_name)
@@ -29,6 +29,7 @@ diff -ruN a/tb/tb_hilsar_acq.sv b/tb/tb_hilsar_acq.sv
 +      "registers"      : test_registers();
 +      "live_events"    : test_live_events();
 +      "lock_hysteresis": test_lock_hysteresis();
++      "lock_window"    : test_lock_window();
 +      default          : fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -36,19 +37,33 @@ diff -ruN a/tb/tb_hilsar_acq.sv b/tb/tb_hilsar_acq.sv
 diff -ruN a/tb/tb_live.svh b/tb/tb_live.svh
 --- a/tb/tb_live.svh
 +++ b/tb/tb_live.svh
-@@ -9,7 +9,7 @@
-   localparam int    MAX_SAMPLES  = 8192;
-   localparam int    MAX_OUTPUTS  = 4096;
+@@ -6,10 +6,10 @@
+   // Vector storage
+   // --------------------------------------------------------------------------
+ 
+-  localparam int    MAX_SAMPLES  = 8192;
+-  localparam int    MAX_OUTPUTS  = 4096;
++  localparam int    MAX_SAMPLES  = 40960;
++  localparam int    MAX_OUTPUTS  = 20480;
    localparam int    CANDIDATES   = 3;
 -  localparam string CASES        = "tests/cases/";
 +  localparam string CASES        = "build/eco1/src/tests/cases/";
  
    // Cycles from the closing sample's in_valid to its output's out_valid in
    // the model's vectors
+@@ -169,7 +169,7 @@
+   logic [24:0] observed_word  [MAX_OUTPUTS];
+ 
+   // rail_lock in every cycle of a recorded case
+-  localparam int TRACE_CYCLES = 32768;
++  localparam int TRACE_CYCLES = 163840;
+ 
+   bit lock_trace [TRACE_CYCLES];
+ 
 diff -ruN a/tb/tb_test_lock.svh b/tb/tb_test_lock.svh
 --- a/tb/tb_test_lock.svh
 +++ b/tb/tb_test_lock.svh
-@@ -0,0 +1,453 @@
+@@ -0,0 +1,504 @@
 +// ============================================================================
 +// tb_test_lock.svh  Lock detector hysteresis, LOCK_CFG writes and clears
 +// ============================================================================
@@ -501,6 +516,57 @@ diff -ruN a/tb/tb_test_lock.svh b/tb/tb_test_lock.svh
 +      if (lock_case_seen[index] == 0)
 +        fail($sformatf("lock case did not occur: %s", lock_case_names[index]));
 +    end
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Window changed in mid-block
++  // --------------------------------------------------------------------------
++
++  // The model's vectors hold blocks of 32, 32, 8,200, 8, 2, 8 and 8 symbols
++  // (its generator checks them): window 5 to 3 past the new count, which
++  // wraps the count at 8,192, then 3 to 1 and 1 to 3, each written ahead of
++  // the on-time sample whose count is 1. The design must give every block
++  // at the model's cycle and value, and rail_lock in every cycle.
++  localparam int WINDOW_BLOCKS = 7;
++  localparam int WINDOW_LONG   = 2;
++
++  task automatic test_lock_window();
++    bit cleared;
++    bit all_good;
++    longint symbols_between;
++
++    watchdog_cycles = 200_000;
++    power_on_reset();
++    play_lock_case("live_lock_window_in.hex", "live_lock_window", 1'b1, 1'b1);
++    judge_blocks("live_lock_window", "");
++    restart_after_case("live_lock_window", cleared);
++
++    check_count++;
++    if (lock_block_count != WINDOW_BLOCKS || lock_write_count != 3)
++      fail($sformatf("live_lock_window holds %0d blocks and %0d writes, expected %0d and 3",
++                     lock_block_count, lock_write_count, WINDOW_BLOCKS));
++
++    // Every block read back as the model gives it, and rail_lock changed
++    // only where the model's blocks say (check_lock_trace above)
++    all_good = 1'b1;
++    for (int block = 0; block < lock_block_count; block++)
++      all_good &= block_reads_good[block];
++    check_count++;
++    if (!all_good)
++      fail("live_lock_window: a block differs from the model");
++
++    // Finding H1: the block after the cut holds more than 8,192 symbols of
++    // 16 cycles, saturates, and locks at threshold 32767
++    symbols_between = (block_cycle(WINDOW_LONG) - block_cycle(WINDOW_LONG - 1)) / 16;
++    check_count++;
++    if (!(block_value(WINDOW_LONG) == 32767 && block_lock(WINDOW_LONG) &&
++          symbols_between > 8192 && block_reads_good[WINDOW_LONG] &&
++          lock_trace[block_cycle(WINDOW_LONG) + 1] && !lock_trace[block_cycle(WINDOW_LONG)]))
++      fail($sformatf("live_lock_window: block %0d is not a saturated, locked block of over 8,192 symbols (%0d, lock %0b, %0d symbol times)",
++                     WINDOW_LONG, block_value(WINDOW_LONG), block_lock(WINDOW_LONG), symbols_between));
++    else
++      $display("live_lock_window: block %0d of %0d symbol times reads %0d and raises rail_lock",
++               WINDOW_LONG, symbols_between, block_value(WINDOW_LONG));
 +  endtask
 diff -ruN a/tb/tb_test_regs.svh b/tb/tb_test_regs.svh
 --- a/tb/tb_test_regs.svh
