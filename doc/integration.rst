@@ -796,8 +796,10 @@ The change was made as an ECO on release 1.0's routed top
 (``flow/hilsar_acq/eco1.tcl``, record ``runs/27_eco1.rst``). The partition,
 its GDS and views are release 1.0's, and the top's ports, pins, outline,
 placement and clock tree are frozen except for the changed cells. Its
-sign-off runs are run 27 (whole, recorded) and run 28 (release bars), both
-SIGNOFF PASS.
+sign-off runs are run 27 (whole, recorded) and run 28 (release bars), and,
+after the bench gained a run for a window written in mid-block, run 32
+(whole, recorded) and run 33 (release bars, design at commit 86a66ba) on
+the same layout, all SIGNOFF PASS. Release 1.1 is the state of run 33.
 
 9.2 Views
 ---------
@@ -806,7 +808,8 @@ SIGNOFF PASS.
 and ``make handoff-1.0`` writes release 1.0's into ``build/handoff_1.0``.
 Both hold the 44 files of Section 2. The views of release 1.1 that equal
 release 1.0's by SHA-256, and those that replace them, are listed below,
-as the working build's hand-off after run 28 gave them. The committed
+as the working build's hand-off after run 28 gave them, and again after
+run 33. The committed
 copies of the top's views are in ``views/hilsar_acq_eco1``.
 
 .. list-table::
@@ -841,7 +844,8 @@ enable are those of release 1.0.
 The top's figures of release 1.1 are listed below against release 1.0's.
 Those of release 1.1 come from run 27 and from the project's own checks on
 the ECO's layout in the working build, and the summed drops from the
-hand-off after run 28.
+hand-off after run 28. Runs 31 to 33 on the same layout gave the same
+figures.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
-=====================================================
-Runs 27 and 28: ECO 1, Lock Hysteresis, Release 1.1
-=====================================================
+==================================================
+Runs 27 to 33: ECO 1, Lock Hysteresis, Release 1.1
+==================================================
 
 1 Change and Patch
 ==================
@@ -327,3 +327,72 @@ each check's planted failure.
 integration notes. ``make test-handoff-sdc`` found every mode within
 1.1 ps of run 31's slack, with the four drivers without parasitics named,
 and ``make test-handoff`` saw both planted faults stop the hand-off.
+
+7 Window Test and Runs 32 and 33
+================================
+
+Review findings H1 and H3 (a window written while a lock block is open)
+had no bench run when runs 27 to 31 were made. The logic is release 1.0's
+and unchanged, so the test went into the ECO's bench and model patches
+alone (commit 86a66ba):
+
+- The patched model takes LOCK_CFG writes with a window: each on-time
+  sample's count is compared with the window held in cycle P + 9 and
+  wraps at 8,192, and a block's value is shifted by the window held in
+  cycle P + 10 (specification, Section 5.9). Release 1.0's vectors and
+  the hysteresis cases regenerate byte for byte.
+- The case ``live_lock_window`` has ``threshold`` 32767, ``hysteresis`` 0
+  and window 5, and three LOCK_CFG writes, each in a gap of 320 cycles in
+  the inputs: 5 to 3 with 10 symbols in the open block, 3 to 1 and 1 to
+  3, the last two ahead of the on-time sample whose count is 1. Its
+  generator checks the blocks' sizes (32, 32, 8,200, 8, 2, 8 and 8
+  symbols) and that each write gives the same blocks at both ends of its
+  span.
+- The bench run ``test=lock_window`` plays it with the writes inside
+  their spans, reads ``LIVE_MON`` and ``live_lock`` after each block,
+  checks ``rail_lock`` in each of 133,711 cycles, and checks that block 2
+  is the saturated block of H1 (value 32,767, over 8,192 symbol times,
+  ``rail_lock`` rising at threshold 32767). The bench's live arrays grew
+  to 40,960 samples, 20,480 outputs and 163,840 traced cycles for it.
+
+The run passes with 146 checks on the patched RTL and on release 1.0's
+RTL, and fails 8 of them on a copy of the patched RTL whose count compare
+is ``>=`` in place of ``==`` (a block then ends once the count passes the
+new length, as H1 and H3 say it must not)::
+
+   BENCH FAIL lock_window: live_lock_window: rail_lock is 0 in cycle 132568, expected 1 (cycle 134622)
+   live_lock_window: 7 blocks, rail_lock differs in 128 of 133711 cycles
+   BENCH FAIL lock_window: 8 of 146 checks failed
+
+These three runs were made with Verilator on the bench alone, outside the
+sign-off. A write that lands between cycles P + 9 and P + 10 of a block's
+last sample, which would end the block by one window and scale it by
+another, is not placed by any run, since an APB access cannot be placed
+in one ``clk`` cycle.
+
+The layout is unchanged, so the ECO's sign-off ran again on the working
+build of commit 86a66ba, whose layout and views equal run 31's: run 32
+whole with ``--record`` (19 min 10 s), then run 33 at the release bars.
+
+.. code-block:: text
+
+   run 32  SIGNOFF PASS hilsar_acq_eco1: 32 passed; not applicable: faults, record
+
+Run 32's bench and gate simulation each had one run more (16 and 24
+items), its coverage rose to 98.1% of lines and 96.5% of branches (the
+saturation to 32,767 in ``acq_live_out`` is now reached), and its mutants
+were the same draw with the same eight survivors. Its ``--record`` wrote
+the 17 figures of ``runs/signoff.csv`` again with the same values, so the
+file is unchanged.
+   run 33  SIGNOFF PASS hilsar_acq_eco1: 33 passed; not applicable: faults
+
+Run 33, ``signoff run signoff/hilsar_acq_eco1.toml --release -j 8`` at
+commit 86a66ba, took 16 min 25 s, and its ``record`` check found its 19
+items equal to the rows of run 27. Release 1.1 is this state; run 28
+stands as the first release run of the same layout with the bench before
+``test=lock_window``. ``make handoff test-handoff-sdc test-handoff``
+after run 33 gave 44 files, 19 equal to release 1.0's and 22 replacing
+them, every mode within 1.1 ps of the sign-off's slack, and both planted
+faults stopped. Against the clean build's hand-off of runs 29 to 31 only
+the top's sign-off report, the summary and the date line of the top's
+three SPEF differ.

@@ -392,3 +392,23 @@ ones.
      - 0 (deck)
      - 54.8%
      - 27_eco1.rst
+   * - 32
+     - ``hilsar_acq_eco1``, bench with ``test=lock_window``, at 86a66ba, recorded
+     - SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst
+   * - 33
+     - ``hilsar_acq_eco1``, release bars at 86a66ba
+     - release, SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst

@@ -29,7 +29,10 @@ bars (run 28, commit bf9d760), with 283 cells added, 116 removed and none
 moved. A clean clone of commit fcd528d, which has bf9d760's design files,
 rebuilt and signed off all three configurations with `make signoff` in 72
 minutes (runs 29 to 31, all SIGNOFF PASS, every own check passing), and
-made and checked release 1.1's hand-off in one more minute.
+made and checked release 1.1's hand-off in one more minute. The ECO's
+bench then gained `test=lock_window` for review findings H1 and H3, and
+the same layout passed again whole (run 32) and at the release bars (run
+33, commit 86a66ba), which is release 1.1.
 The RTL is frozen at commit 4a16d95; commit 341ca53 merged the three SRAM
 wrappers after it, with equal netlists but for the macros' instance paths.
 
@@ -42,7 +45,8 @@ commit 1991e80, and from the project's checks in that build. Release 1.1
 keeps release 1.0's partition, so its partition figures are release
 1.0's. Its top figures come from run 27, the ECO's whole sign-off, and from
 the project's checks on the ECO's layout in the working build of commit
-bf9d760 (records in `runs/`).
+bf9d760; runs 31 (clean build) and 32 (with `test=lock_window`) gave the
+same layout figures, and run 32's coverage is given (records in `runs/`).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Runs |
 |---|---|---|---|---|
@@ -66,9 +70,9 @@ bf9d760 (records in `runs/`).
 | Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.052% (VDD_SW), 0.050% (VSS) | as 1.0 | 23 |
 | Power at the workload, typical corner | none given | 52.60 mW, of which 30.22 mW in the partition from its own bench's workload run, an upper estimate; with the partition in place in the top's workload run, 16.35 mW of 38.73 mW (run 21) | 52.67 mW, with the same 30.22 mW | 24, 27 |
 | DRC and LVS, both levels | clean | clean | clean, the kit's extra DRC rules included | 23 to 28 |
-| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | 98.0% and 96.4% on the patched RTL and bench | 23, 24, 27 |
-| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | 87% and 80% on the patched RTL, the same draw and survivors | 23 to 28 |
-| Bench from three random starts and from all ones, both netlists | pass | pass | pass, eleven runs | gatesim, 23, 24, 27 |
+| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | 98.1% and 96.5% on the patched RTL and bench with `test=lock_window` (98.0% and 96.4% before it) | 23, 24, 27, 32 |
+| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | 87% and 80% on the patched RTL, the same draw and survivors | 23 to 33 |
+| Bench from three random starts and from all ones, both netlists | pass | pass | pass, twelve runs | gatesim, 23, 24, 27, 32 |
 | Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists | none on the patched RTL and the final netlists | `make test-iso`, `make test-iso-netlist`, `make eco1-test-iso`, `make eco1-test-iso-netlist` |
 | No control output unknown after reset | none | none (RTL) | none (patched RTL) | `make test-xreset`, `make eco1-test-xreset` |
 | Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults in COEF A and SNAP 0 reported with their own macro and address | pass, with the planted faults | `make test-bist-netlist`, `make eco1-test-bist-netlist` |
@@ -76,7 +80,7 @@ bf9d760 (records in `runs/`).
 | Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | equal | `make test-kit-macros`, `make eco1-test-kit-macros` |
 | Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | the same | `make test-upf`, `make eco1-test-upf` |
 | Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | within 1.1 ps in every mode | `make test-handoff-sdc` |
-| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | 27, 28 |
+| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | 27, 28, 31 to 33 |
 
 ## Closed and open
 
@@ -122,11 +126,14 @@ Closed:
   files as they are, and `flow/hilsar_acq/eco1.tcl` makes the ECO on
   release 1.0's routed top. The ECO's own sign-off configuration
   (`signoff/hilsar_acq_eco1.toml`) holds the layout frozen and bounds the
-  change by goals, and passed whole (run 27) and at the release bars (run
-  28). The project's own checks pass on the ECO's layout and the patched
-  RTL (`make eco1-own-checks`), and the new bench run
-  `test=lock_hysteresis` fails 17 of its 553 checks on release 1.0's RTL,
-  as it must.
+  change by goals, and passed whole (runs 27, 31 and 32) and at the
+  release bars (runs 28 and 33). The project's own checks pass on the
+  ECO's layout and the patched RTL (`make eco1-own-checks`), and the new
+  bench run `test=lock_hysteresis` fails 17 of its 553 checks on release
+  1.0's RTL, as it must. `test=lock_window` checks a window written in
+  mid-block (findings H1 and H3) to the cycle, passes on both releases'
+  RTL, whose window logic is the same, and fails 8 of its 146 checks on a
+  planted count compare.
 
 Open, or met with a reason:
 - Four of the partition's 30 drawn mutants survive its bench (1, 4 and 11
@@ -154,13 +161,15 @@ Open, or met with a reason:
   itself.
 - A window (`LOCK_CFG.window`) changed while a lock block is open can give
   that block up to 10,240 symbols and a saturated value (review findings
-  H1 and H3). The logic is release 1.0's and unchanged, the documents give
-  the outcome and ask for the window to be written with the live path
-  stopped, and no bench run covers it.
+  H1 and H3). The logic is release 1.0's and unchanged, and the documents
+  give the outcome and ask for the window to be written with the live
+  path stopped. `test=lock_window` covers writes that land between two
+  on-time samples; a write that lands between cycles P + 9 and P + 10 of
+  a block's last sample is placed by no run.
 - The ECO's goals were derived from the patch's edit list before its first
   whole sign-off run, but after partial runs of its script's development,
   and once again when the cone shrank from 263 to 247 gates (record of
-  runs 27 and 28).
+  runs 27 to 33).
 - The ECO's layout script names new cells `eco1_g*` and reuses layout
   gates by simulation, which is no proof; the sign-off's `equiv` and `rtl`
   checks prove the result.
@@ -170,10 +179,11 @@ Open, or met with a reason:
 Each release is named by its commit, since tags do not reach the landed
 repository. Release 1.0 is commit d1ac786; its sign-off runs read the
 design at commit db8696d, and the commits up to d1ac786 change only this
-README, the integration notes and the run records. Release 1.1 is commit
-bf9d760, with ECO 1 on release 1.0's top; its release run (run 28)
-read the design there, and later commits change only documents, the own
-checks and the ECO scripts' comments. A release contains the RTL and testbenches (for
+README, the integration notes and the run records. Release 1.1 is ECO 1
+on release 1.0's top. Its release run (run 33) read the design at commit
+86a66ba, and the commit that records run 33 is the release; later commits
+change only documents. Its first release run (run 28, commit bf9d760)
+had the same layout and a bench without `test=lock_window`. A release contains the RTL and testbenches (for
 1.1 with the patches in `eco/eco1`), the constraints of every mode, the
 synthesis, layout and ECO scripts, the sign-off configurations with their
 locked limits and `runs/signoff.csv`, and the top's committed views
@@ -186,7 +196,7 @@ release 1.0's hand-off.
 | 1.0 | `acq_sweep` | 25 | SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | 1.0 | `hilsar_acq` | 26 | SIGNOFF PASS, 32 passed; not applicable: frozen, faults |
 | 1.1 | `acq_sweep` | 25 | release 1.0's partition, unchanged |
-| 1.1 | `hilsar_acq_eco1` | 28 | SIGNOFF PASS, 33 passed; not applicable: faults |
+| 1.1 | `hilsar_acq_eco1` | 33 | SIGNOFF PASS, 33 passed; not applicable: faults (run 28 before `test=lock_window`: the same) |
 
 At a release the sign-off skips the kit's extra DRC rules for a design of
 over 10,000 cells; runs 23, 24, 27 and 29 to 31 ran them and passed.
