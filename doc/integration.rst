@@ -799,7 +799,8 @@ placement and clock tree are frozen except for the changed cells. Its
 sign-off runs are run 27 (whole, recorded) and run 28 (release bars), and,
 after the bench gained a run for a window written in mid-block, run 32
 (whole, recorded) and run 33 (release bars, design at commit 86a66ba) on
-the same layout, all SIGNOFF PASS. Release 1.1 is the state of run 33.
+the same layout, all SIGNOFF PASS. Release 1.1 is the state of run 33,
+commit f04604f.
 
 9.2 Views
 ---------

@@ -1,5 +1,5 @@
 ==================================================
-Runs 27 to 33: ECO 1, Lock Hysteresis, Release 1.1
+Runs 27 to 36: ECO 1, Lock Hysteresis, Release 1.1
 ==================================================
 
 1 Change and Patch
@@ -396,3 +396,31 @@ them, every mode within 1.1 ps of the sign-off's slack, and both planted
 faults stopped. Against the clean build's hand-off of runs 29 to 31 only
 the top's sign-off report, the summary and the date line of the top's
 three SPEF differ.
+
+8 Clean Build of Release 1.1
+============================
+
+Release 1.1 is commit f04604f, which records run 33 on the design of
+commit 86a66ba. A clean clone of f04604f, with an empty build folder and
+an empty HOME, ran the same two commands as in Section 6, with nothing
+else on the machine:
+
+.. code-block:: text
+
+   make -j 2 signoff SIGNOFF_CORES=7                    status 0, 4,458 s (74 min 18 s)
+   make handoff test-handoff-sdc test-handoff           status 0, 64 s
+
+   acq_sweep        (run 34)  SIGNOFF PASS acq_sweep: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   hilsar_acq       (run 35)  SIGNOFF PASS hilsar_acq: 31 passed; not applicable: lock, frozen, faults
+   hilsar_acq_eco1  (run 36)  SIGNOFF PASS hilsar_acq_eco1: 32 passed; not applicable: lock, faults
+
+Every ``record`` and ``rebuilt`` check passed, as did every own check and
+its planted failure. Run 36 had the bench of 16 items, gate simulation of
+24, coverage of 98.1% and 96.5%, mutants of 26 of 30 and 16 of 20 with the
+same survivors, and the frozen figures 283, 116, 0, 0 and 826 (added,
+removed, moved, resized, nets rerouted). The ECO's synthesis, final DEF and
+GDS, and the final DEF of both levels of release 1.0, are equal byte for
+byte to those of the clean build of runs 29 to 31. The hand-off again held
+44 files, 19 equal to release 1.0's and 22 replacing them, with the summed
+drops 0.0864% (VDD_AO), 0.0909% (VDD_SW) and 0.1826% (VSS), every mode of
+its SDC within 1.1 ps of run 36, and both planted faults stopping it.

@@ -412,3 +412,33 @@ ones.
      - 0 (deck)
      - 54.8%
      - 27_eco1.rst
+   * - 34
+     - ``acq_sweep``, clean build of f04604f (release 1.1)
+     - SIGNOFF PASS
+     - +0.420
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 55.9%
+     - 27_eco1.rst
+   * - 35
+     - ``hilsar_acq``, clean build of f04604f (release 1.1)
+     - SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.6%
+     - 27_eco1.rst
+   * - 36
+     - ``hilsar_acq_eco1``, clean build of f04604f (release 1.1)
+     - SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.091
+     - 0
+     - 0 (deck)
+     - 54.8%
+     - 27_eco1.rst

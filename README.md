@@ -32,7 +32,11 @@ minutes (runs 29 to 31, all SIGNOFF PASS, every own check passing), and
 made and checked release 1.1's hand-off in one more minute. The ECO's
 bench then gained `test=lock_window` for review findings H1 and H3, and
 the same layout passed again whole (run 32) and at the release bars (run
-33, commit 86a66ba), which is release 1.1.
+33, design at commit 86a66ba). Release 1.1 is commit f04604f. A clean
+clone of it rebuilt and signed off all three configurations with `make
+signoff` in 74 minutes (runs 34 to 36, all SIGNOFF PASS, every own check
+passing, layouts equal byte for byte to those of runs 29 to 31), and made
+and checked the hand-off in one more minute.
 The RTL is frozen at commit 4a16d95; commit 341ca53 merged the three SRAM
 wrappers after it, with equal netlists but for the macros' instance paths.
 
@@ -156,9 +160,9 @@ Open, or met with a reason:
   8,216 cycles; the partition's bench gives the exact 8,209.
 - Release 1.0's clean run (134 minutes) was taken with the release runs
   and a second build beside it on the same machine, so it is longer than
-  the 92 minutes of runs 21 and 22. The clean run of release 1.1 (runs 29
-  to 31, 72 minutes for all three configurations) had the machine to
-  itself.
+  the 92 minutes of runs 21 and 22. The clean runs of release 1.1 (runs
+  29 to 31 and 34 to 36, 72 and 74 minutes for all three configurations)
+  had the machine to themselves.
 - A window (`LOCK_CFG.window`) changed while a lock block is open can give
   that block up to 10,240 symbols and a saturated value (review findings
   H1 and H3). The logic is release 1.0's and unchanged, and the documents
@@ -180,13 +184,14 @@ Each release is named by its commit, since tags do not reach the landed
 repository. Release 1.0 is commit d1ac786; its sign-off runs read the
 design at commit db8696d, and the commits up to d1ac786 change only this
 README, the integration notes and the run records. Release 1.1 is ECO 1
-on release 1.0's top. Its release run (run 33) read the design at commit
-86a66ba, and the commit that records run 33 is the release; later commits
+on release 1.0's top, commit f04604f. Its release run (run 33) read the
+design at commit 86a66ba, and commit f04604f records it; later commits
 change only documents. Its first release run (run 28, commit bf9d760)
-had the same layout and a bench without `test=lock_window`. A release contains the RTL and testbenches (for
-1.1 with the patches in `eco/eco1`), the constraints of every mode, the
-synthesis, layout and ECO scripts, the sign-off configurations with their
-locked limits and `runs/signoff.csv`, and the top's committed views
+had the same layout and a bench without `test=lock_window`. A release
+contains the RTL and testbenches (for 1.1 with the patches in
+`eco/eco1`), the constraints of every mode, the synthesis, layout and ECO
+scripts, the sign-off configurations with their locked limits and
+`runs/signoff.csv`, and the top's committed views
 (`views/hilsar_acq` for 1.0, `views/hilsar_acq_eco1` for 1.1). `make
 signoff` and `make handoff` rebuild the rest; `make handoff-1.0` writes
 release 1.0's hand-off.
@@ -199,11 +204,12 @@ release 1.0's hand-off.
 | 1.1 | `hilsar_acq_eco1` | 33 | SIGNOFF PASS, 33 passed; not applicable: faults (run 28 before `test=lock_window`: the same) |
 
 At a release the sign-off skips the kit's extra DRC rules for a design of
-over 10,000 cells; runs 23, 24, 27 and 29 to 31 ran them and passed.
-From a clean clone, `make signoff` rebuilds and signs off both releases
-whole: for 1.0 in runs 23 and 24 (commit 1991e80), for both in runs 29 to
-31 (commit fcd528d, 72 minutes, each `record` check equal to
-`runs/signoff.csv`). The items of
+over 10,000 cells; runs 23, 24, 27, 29 to 32 and 34 to 36 ran them and
+passed. From a clean clone, `make signoff` rebuilds and signs off both
+releases whole: for 1.0 in runs 23 and 24 (commit 1991e80), for both in
+runs 29 to 31 (commit fcd528d, 72 minutes) and in runs 34 to 36 (release
+1.1's commit f04604f, 74 minutes), each `record` check equal to
+`runs/signoff.csv`. The items of
 "Open, or met with a reason" above are the releases' known limits; none is
 a failing check.
 
