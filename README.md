@@ -238,7 +238,8 @@ bench, coverage and mutant checks of both levels and of the ECO's patched
 design (`test-function-eco1`), equivalence of the partition's placed
 netlist, the early constraint checks, the partition's floorplan and the
 isolation and reset checks. It passed in a clean clone with an empty HOME
-in 18.2 minutes at commit bfaa08d.
+in 18.2 minutes at commit bfaa08d, and in 13.4 minutes at release 1.1's
+commit f04604f, with `test=lock_window` in the ECO's bench.
 
 `build/` is a link to a folder outside the checkout; a fresh clone creates
 it as a plain folder.
