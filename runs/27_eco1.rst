@@ -377,14 +377,15 @@ whole with ``--record`` (19 min 10 s), then run 33 at the release bars.
 .. code-block:: text
 
    run 32  SIGNOFF PASS hilsar_acq_eco1: 32 passed; not applicable: faults, record
+   run 33  SIGNOFF PASS hilsar_acq_eco1: 33 passed; not applicable: faults
 
 Run 32's bench and gate simulation each had one run more (16 and 24
-items), its coverage rose to 98.1% of lines and 96.5% of branches (the
-saturation to 32,767 in ``acq_live_out`` is now reached), and its mutants
-were the same draw with the same eight survivors. Its ``--record`` wrote
-the 17 figures of ``runs/signoff.csv`` again with the same values, so the
-file is unchanged.
-   run 33  SIGNOFF PASS hilsar_acq_eco1: 33 passed; not applicable: faults
+items), its coverage rose to 98.1% of lines and 96.5% of branches, and its
+mutants were the same draw with the same eight survivors. Its
+``--record`` wrote the 17 figures of ``runs/signoff.csv`` again with the
+same values, so the file is unchanged. Against the clean build of runs 29
+to 31, the only branch that left the coverage's list of unreached ones is
+the saturation to 32,767 in ``acq_live_out``.
 
 Run 33, ``signoff run signoff/hilsar_acq_eco1.toml --release -j 8`` at
 commit 86a66ba, took 16 min 25 s, and its ``record`` check found its 19
