@@ -84,7 +84,7 @@ same layout figures, and run 32's coverage is given (records in `runs/`).
 | Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | equal | `make test-kit-macros`, `make eco1-test-kit-macros` |
 | Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | the same | `make test-upf`, `make eco1-test-upf` |
 | Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | within 1.1 ps in every mode | `make test-handoff-sdc` |
-| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | 27, 28, 31 to 33 |
+| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | 27, 28, 31 to 33, 36 |
 
 ## Closed and open
 
@@ -130,7 +130,7 @@ Closed:
   files as they are, and `flow/hilsar_acq/eco1.tcl` makes the ECO on
   release 1.0's routed top. The ECO's own sign-off configuration
   (`signoff/hilsar_acq_eco1.toml`) holds the layout frozen and bounds the
-  change by goals, and passed whole (runs 27, 31 and 32) and at the
+  change by goals, and passed whole (runs 27, 31, 32 and 36) and at the
   release bars (runs 28 and 33). The project's own checks pass on the
   ECO's layout and the patched RTL (`make eco1-own-checks`), and the new
   bench run `test=lock_hysteresis` fails 17 of its 553 checks on release
