@@ -367,22 +367,14 @@ hilsar_acq-sdc: hilsar_acq-views
 
 hilsar_acq-signoff: hilsar_acq-sdc
 
-# Every view of a signed-off release, each checked against the sign-off run
-# that read or wrote it. Release 1.0 is the build as it stands.
-handoff-1.0: handoff-sdc
-	python3 flow/handoff.py --build $(BUILD) --release 1.0 --out $(BUILD)/handoff_1.0
+# Every view of release 1.2, each checked against the sign-off run that read
+# or wrote it, and compared file by file with release 1.1's hand-off, which
+# make release-1.1 rebuilds
+HANDOFF_FLAGS := --release 1.2
+HANDOFF_1.1   := $(BUILD)/releases/1.1/build/handoff/MANIFEST.tsv
 
-# Release 1.1 is ECO 1's top with release 1.0's partition, compared file by
-# file with release 1.0. The ECO's rules are included after this section, so
-# its SDC is made by a make of its own and its names are expanded late.
-HANDOFF_TOP_RUN := hilsar_acq_eco1
-HANDOFF_FLAGS    = --top-run $(HANDOFF_TOP_RUN) --release 1.1
-HANDOFF_1.0     := $(BUILD)/handoff_1.0/MANIFEST.tsv
-
-handoff: handoff-1.0
-	$(MAKE) --no-print-directory $(or $(ECO1_SDC),$(error ECO1_SDC is empty, so eco/eco1.mk was not included))
-	python3 flow/handoff.py --build $(BUILD) --top-build $(ECO1) $(HANDOFF_FLAGS) --compare-manifest $(HANDOFF_1.0) \
-	    --out $(BUILD)/handoff
+handoff: handoff-sdc
+	python3 flow/handoff.py --build $(BUILD) $(HANDOFF_FLAGS) --compare-manifest $(HANDOFF_1.1) --out $(BUILD)/handoff
 
 # The hand-off SDC of every mode timed afresh against the sign-off's slack,
 # then two planted copies that must fail: one with the clk period cut, one
@@ -402,37 +394,36 @@ test-handoff-sdc: handoff
 	    && grep -q "hilsar_acq_bist.sdc:[0-9]*: runs source" $(PLANTED_SDC)/result.txt
 
 # The hand-off on a linked copy of the build with two planted faults, a
-# view of the ECO's top dated before its layout and a partition Liberty
-# unlike the one that the top's run read, which must stop it. A third run
-# on the build itself compares with a copy of release 1.0 whose top LEF was
+# view of the top dated before its layout and a partition Liberty unlike
+# the one that the top's run read, which must stop it. A third run on the
+# build itself compares with a copy of release 1.1 whose top LEF was
 # changed, which the frozen outline must refuse.
 HANDOFF_TEST := $(BUILD)/handoff_test
 
 test-handoff: handoff
-	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/build/signoff $(HANDOFF_TEST)/build/eco1
-	cp -as $(abspath $(BUILD))/acq_sweep $(HANDOFF_TEST)/build/
-	cp -as $(abspath $(ECO1))/hilsar_acq $(HANDOFF_TEST)/build/eco1/
-	ln -s $(abspath $(BUILD))/signoff/acq_sweep $(abspath $(BUILD))/signoff/$(HANDOFF_TOP_RUN) $(HANDOFF_TEST)/build/signoff/
-	cp --remove-destination $(ECO1)/hilsar_acq/views/hilsar_acq_typ.lib $(HANDOFF_TEST)/build/eco1/hilsar_acq/views/
-	touch -r $(ECO1)/hilsar_acq/final.odb -d "-1 hour" $(HANDOFF_TEST)/build/eco1/hilsar_acq/views/hilsar_acq_typ.lib
+	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/build/signoff
+	cp -as $(abspath $(BUILD))/acq_sweep $(abspath $(BUILD))/hilsar_acq $(HANDOFF_TEST)/build/
+	ln -s $(abspath $(BUILD))/signoff/acq_sweep $(abspath $(BUILD))/signoff/hilsar_acq $(HANDOFF_TEST)/build/signoff/
+	cp --remove-destination $(BUILD)/hilsar_acq/views/hilsar_acq_typ.lib $(HANDOFF_TEST)/build/hilsar_acq/views/
+	touch -r $(BUILD)/hilsar_acq/final.odb -d "-1 hour" $(HANDOFF_TEST)/build/hilsar_acq/views/hilsar_acq_typ.lib
 	cp --remove-destination $(BUILD)/acq_sweep/views/acq_sweep_fast.lib $(HANDOFF_TEST)/build/acq_sweep/views/
 	echo "/* planted */" >> $(HANDOFF_TEST)/build/acq_sweep/views/acq_sweep_fast.lib
-	python3 flow/handoff.py --build $(HANDOFF_TEST)/build --top-build $(HANDOFF_TEST)/build/eco1 $(HANDOFF_FLAGS) \
-	    --compare-manifest $(HANDOFF_1.0) --out $(HANDOFF_TEST)/handoff 2> $(HANDOFF_TEST)/errors.txt; \
+	python3 flow/handoff.py --build $(HANDOFF_TEST)/build $(HANDOFF_FLAGS) \
+	    --compare-manifest $(HANDOFF_1.1) --out $(HANDOFF_TEST)/handoff 2> $(HANDOFF_TEST)/errors.txt; \
 	    status=$$?; cat $(HANDOFF_TEST)/errors.txt; test $$status -eq 1 && test ! -e $(HANDOFF_TEST)/handoff \
-	    && grep -q "eco1/hilsar_acq/views/hilsar_acq_typ.lib: older than the final layout of hilsar_acq" $(HANDOFF_TEST)/errors.txt \
-	    && grep -q "acq_sweep_fast.lib: differs from the file that the $(HANDOFF_TOP_RUN) run read" $(HANDOFF_TEST)/errors.txt
-	mkdir -p $(HANDOFF_TEST)/handoff_1.0 && cp -as $(abspath $(BUILD))/handoff_1.0/. $(HANDOFF_TEST)/handoff_1.0/
-	cp --remove-destination $(BUILD)/handoff_1.0/lef/hilsar_acq.lef $(HANDOFF_TEST)/handoff_1.0/lef/
-	cp --remove-destination $(HANDOFF_1.0) $(HANDOFF_TEST)/handoff_1.0/
-	echo "# planted" >> $(HANDOFF_TEST)/handoff_1.0/lef/hilsar_acq.lef
-	sed -i "s|^[0-9a-f]*\(\tlef/hilsar_acq.lef\t\)|$$(sha256sum $(HANDOFF_TEST)/handoff_1.0/lef/hilsar_acq.lef | cut -c1-64)\1|" \
-	    $(HANDOFF_TEST)/handoff_1.0/MANIFEST.tsv
-	python3 flow/handoff.py --build $(BUILD) --top-build $(ECO1) $(HANDOFF_FLAGS) \
-	    --compare-manifest $(HANDOFF_TEST)/handoff_1.0/MANIFEST.tsv --out $(HANDOFF_TEST)/handoff \
+	    && grep -q "hilsar_acq/views/hilsar_acq_typ.lib: older than the final layout of hilsar_acq" $(HANDOFF_TEST)/errors.txt \
+	    && grep -q "acq_sweep_fast.lib: differs from the file that the hilsar_acq run read" $(HANDOFF_TEST)/errors.txt
+	mkdir -p $(HANDOFF_TEST)/handoff_1.1 && cp -as $(abspath $(dir $(HANDOFF_1.1))). $(HANDOFF_TEST)/handoff_1.1/
+	cp --remove-destination $(dir $(HANDOFF_1.1))lef/hilsar_acq.lef $(HANDOFF_TEST)/handoff_1.1/lef/
+	cp --remove-destination $(HANDOFF_1.1) $(HANDOFF_TEST)/handoff_1.1/
+	echo "# planted" >> $(HANDOFF_TEST)/handoff_1.1/lef/hilsar_acq.lef
+	sed -i "s|^[0-9a-f]*\(\tlef/hilsar_acq.lef\t\)|$$(sha256sum $(HANDOFF_TEST)/handoff_1.1/lef/hilsar_acq.lef | cut -c1-64)\1|" \
+	    $(HANDOFF_TEST)/handoff_1.1/MANIFEST.tsv
+	python3 flow/handoff.py --build $(BUILD) $(HANDOFF_FLAGS) \
+	    --compare-manifest $(HANDOFF_TEST)/handoff_1.1/MANIFEST.tsv --out $(HANDOFF_TEST)/handoff \
 	    2> $(HANDOFF_TEST)/frozen_errors.txt > /dev/null; \
 	    status=$$?; cat $(HANDOFF_TEST)/frozen_errors.txt; test $$status -eq 1 && test ! -e $(HANDOFF_TEST)/handoff \
-	    && grep -q "lef/hilsar_acq.lef: differs from release 1.0, though the $(HANDOFF_TOP_RUN) run holds ports, pins and outline frozen" \
+	    && grep -q "lef/hilsar_acq.lef: differs from release 1.1, though the hilsar_acq run holds ports, pins and outline frozen" \
 	        $(HANDOFF_TEST)/frozen_errors.txt
 
 # Committed copies of the top's views, which its sign-off holds equal to a
@@ -448,7 +439,25 @@ update-views: handoff-sdc
 	    cp $(BUILD)/hilsar_acq/views/$$view views/hilsar_acq/$$view; \
 	done
 
-.PHONY: handoff-sdc hilsar_acq-sdc handoff-1.0 handoff test-handoff-sdc test-handoff update-views
+.PHONY: handoff-sdc hilsar_acq-sdc handoff test-handoff-sdc test-handoff update-views
 
-# ECO 1 on release 1.0
-include eco/eco1.mk
+# ----------------------------------------------------------------------------
+# Earlier releases
+# ----------------------------------------------------------------------------
+
+# Each release is rebuilt from a clone of its own commit, in
+# build/releases/NAME, by that commit's make signoff and make handoff.
+RELEASE_COMMITS := 1.0=d1ac786 1.1=f04604f
+release_commit   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(RELEASE_COMMITS)))
+
+$(BUILD)/releases/%/build/handoff/MANIFEST.tsv:
+	@test -n "$(call release_commit,$*)" || { echo "release $* has no commit"; exit 1; }
+	rm -rf $(BUILD)/releases/$* && mkdir -p $(BUILD)/releases
+	git clone -q --no-checkout . $(BUILD)/releases/$*
+	git -C $(BUILD)/releases/$* checkout -q $(call release_commit,$*)
+	$(MAKE) -C $(BUILD)/releases/$* signoff SIGNOFF_CORES=$(SIGNOFF_CORES)
+	$(MAKE) -C $(BUILD)/releases/$* handoff
+
+release-1.0 release-1.1: release-%: $(BUILD)/releases/%/build/handoff/MANIFEST.tsv
+
+.PHONY: release-1.0 release-1.1

@@ -74,7 +74,9 @@
       "+test=sweep_edges",
       "+test=live_events",
       "+test=rail_off_live",
-      "+test=workload"
+      "+test=workload",
+      "+test=lock_hysteresis",
+      "+test=lock_window"
     ]
   },
   "spec": "doc/specification.rst",

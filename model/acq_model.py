@@ -38,6 +38,7 @@ MIN_SPACING = 4
 CAPTURE_SAMPLES = 2048
 SCORE_FIRST_SAMPLE = 1024
 LOCK_WINDOW_MAX = 12
+LOCK_COUNT_WRAP = 8192
 
 
 def sat(value, bits):
@@ -182,7 +183,7 @@ class LoopFilter:
 class LiveConfig:
     def __init__(self, step=ONE, coef_set=0, loop_en=1, fll_en=1,
                  kp_shift=2, ki_shift=9, fll_shift=3, fll_ki_shift=12,
-                 freq=0, lock_threshold=0, lock_window=6,
+                 freq=0, lock_threshold=0, lock_window=6, lock_hysteresis=0,
                  loop_latency=LOOP_LATENCY):
         self.step = step
         self.coef_set = coef_set
@@ -195,6 +196,7 @@ class LiveConfig:
         self.freq = freq
         self.lock_threshold = lock_threshold
         self.lock_window = lock_window
+        self.lock_hysteresis = lock_hysteresis
         self.loop_latency = loop_latency
 
 
@@ -209,12 +211,31 @@ def accept_samples(cycles):
     return accepted
 
 
-def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None):
+def lock_settings(config, lock_writes, cycle):
+    """Threshold, hysteresis and window that LOCK_CFG holds in the given
+    cycle, the window limited to LOCK_WINDOW_MAX."""
+    threshold = config.lock_threshold
+    hysteresis = config.lock_hysteresis
+    window = config.lock_window
+    for write in lock_writes or []:
+        if write[0] <= cycle:
+            threshold = write[1]
+            hysteresis = write[2]
+            if len(write) > 3:
+                window = write[3]
+    return signed(threshold, 16), hysteresis & 0xFF, min(window & 0xFF, LOCK_WINDOW_MAX)
+
+
+def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None,
+             lock_writes=None):
     """Run the live path on samples presented on in_valid in the given cycles.
 
     cycles are the clk cycles of in_valid at the block's port, rising.
     seed is None or (cycle of the seed load request, step, set).
     swap is None or (cycle of the CTRL.bank_sel write, words of the new bank).
+    lock_writes is None or a list of (cycle, threshold, hysteresis) or
+    (cycle, threshold, hysteresis, window), each held in LOCK_CFG from its
+    cycle on; a write without a window keeps it.
     Returns the outputs as (out_valid cycle, i, q, strobe), the overrun count,
     the Gardner errors, the lock detector's updates and the final FLL word.
     """
@@ -245,9 +266,9 @@ def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None):
     gardner_mid = (0, 0)
     gardner_previous = (0, 0)
 
-    window = min(config.lock_window, LOCK_WINDOW_MAX)
     lock_sum = 0
     lock_count = 0
+    locked = 0
 
     seed_cycle = None
     history_i = [0, 0, 0]
@@ -318,14 +339,22 @@ def live_run(cycles, samples_i, samples_q, bank, config, seed=None, swap=None):
                     fll_freq = sat(fll_freq + (fll_err >> config.fll_shift) + fll_rate, 24)
                     freq_updates.append((detector_cycle + FLL_LATENCY, fll_freq))
 
+                # The count is compared with the window held in cycle P + 9
+                # and wraps at LOCK_COUNT_WRAP; the block's value is formed
+                # and judged with LOCK_CFG as held in cycle P + 10
                 lock_sum += symbol_metric(gardner_mid, derotated)
-                lock_count += 1
-                if lock_count == 1 << window:
+                _, _, count_window = lock_settings(config, lock_writes, detector_cycle + 1)
+                if lock_count == (1 << count_window) - 1:
+                    threshold, hysteresis, window = lock_settings(config, lock_writes,
+                                                                  detector_cycle + 2)
                     metric = sat(lock_sum >> window, 16)
-                    locked = metric >= signed(config.lock_threshold, 16)
-                    lock_trace.append((detector_cycle + 3, metric, int(locked)))
+                    lower = threshold - hysteresis if locked else threshold
+                    locked = int(metric >= lower)
+                    lock_trace.append((detector_cycle + 3, metric, locked))
                     lock_sum = 0
                     lock_count = 0
+                else:
+                    lock_count = (lock_count + 1) % LOCK_COUNT_WRAP
             else:
                 gardner_mid = derotated
 

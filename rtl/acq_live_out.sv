@@ -21,6 +21,7 @@ module acq_live_out
 
   input  logic [15:0] lock_threshold,
   input  logic [7:0]  lock_window,
+  input  logic [7:0]  lock_hysteresis,
   output logic        live_lock,
   output logic [15:0] lock_metric,
 
@@ -89,6 +90,8 @@ module acq_live_out
   logic               block_done;
   logic signed [26:0] block_sum;
   logic signed [26:0] block_mean;
+  logic signed [16:0] lock_floor;
+  logic signed [16:0] lock_level;
 
   function automatic logic [11:0] magnitude(input logic [11:0] value);
     return value[11] ? 12'(-value) : value;
@@ -98,6 +101,11 @@ module acq_live_out
   assign window          = (lock_window > 8'(WINDOW_MAX)) ? 4'(WINDOW_MAX) : lock_window[3:0];
   assign metric_sum_next = metric_sum + 27'(symbol_metric);
   assign block_mean      = block_sum >>> window;
+
+  // A held lock is judged against the threshold less the hysteresis, in 17
+  // bits so that the lower level never wraps.
+  assign lock_floor = 17'($signed(lock_threshold)) - $signed({9'd0, lock_hysteresis});
+  assign lock_level = live_lock ? lock_floor : 17'($signed(lock_threshold));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,7 +153,7 @@ module acq_live_out
         end else begin
           lock_metric <= block_mean[15:0];
         end
-        live_lock <= (block_mean >= 27'($signed(lock_threshold)));
+        live_lock <= (block_mean >= 27'(lock_level));
       end
     end
   end

@@ -34,6 +34,7 @@ module acq_regfile
   output logic        live_freq_load,
   output logic [15:0] lock_threshold,
   output logic [7:0]  lock_window,
+  output logic [7:0]  lock_hysteresis,
   output logic        seed_load,
   output logic [31:0] seed_step,
   output logic [5:0]  seed_set,
@@ -379,7 +380,7 @@ module acq_regfile
       SEL_LIVE_STEP:      read_value = live_step;
       SEL_LIVE_GAIN:      read_value = {16'd0, fll_ki_shift, fll_shift, ki_shift, kp_shift};
       SEL_LIVE_FREQ:      read_value = {8'd0, live_freq};
-      SEL_LOCK_CFG:       read_value = {8'd0, lock_window, lock_threshold};
+      SEL_LOCK_CFG:       read_value = {lock_hysteresis, lock_window, lock_threshold};
       SEL_LIVE_MON:       read_value = {loop_integrator, lock_metric};
       SEL_SWEEP_COUNT:    read_value = {23'd0, cfg_count};
       SEL_SWEEP_STEP0:    read_value = cfg_step0;
@@ -519,6 +520,7 @@ module acq_regfile
       live_freq_load <= 1'b0;
       lock_threshold <= '0;
       lock_window    <= '0;
+      lock_hysteresis <= '0;
       cfg_count      <= '0;
       cfg_step0      <= '0;
       cfg_step_inc   <= '0;
@@ -565,8 +567,9 @@ module acq_regfile
             live_freq_load <= 1'b1;
           end
           SEL_LOCK_CFG: begin
-            lock_threshold <= access_wdata[15:0];
-            lock_window    <= access_wdata[23:16];
+            lock_threshold  <= access_wdata[15:0];
+            lock_window     <= access_wdata[23:16];
+            lock_hysteresis <= access_wdata[31:24];
           end
           SEL_SWEEP_COUNT:    cfg_count <= access_wdata[8:0];
           SEL_SWEEP_STEP0:    cfg_step0 <= access_wdata;

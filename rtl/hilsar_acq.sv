@@ -113,6 +113,7 @@ module hilsar_acq
   logic        live_freq_load;
   logic [15:0] lock_threshold;
   logic [7:0]  lock_window;
+  logic [7:0]  lock_hysteresis;
   logic        seed_load;
   logic [31:0] seed_step;
   logic [5:0]  seed_set;
@@ -223,6 +224,7 @@ module hilsar_acq
     .live_freq_load     (live_freq_load),
     .lock_threshold     (lock_threshold),
     .lock_window        (lock_window),
+    .lock_hysteresis    (lock_hysteresis),
     .seed_load          (seed_load),
     .seed_step          (seed_step),
     .seed_set           (seed_set),
@@ -496,6 +498,7 @@ module hilsar_acq
     .out_strobe       (out_strobe),
     .lock_threshold   (lock_threshold),
     .lock_window      (lock_window),
+    .lock_hysteresis  (lock_hysteresis),
     .live_lock        (live_lock),
     .lock_metric      (lock_metric),
     .step_write       (step_write),

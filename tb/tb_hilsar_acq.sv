@@ -154,18 +154,20 @@ module tb_hilsar_acq;
     $display("test %s, %0d lanes", test_name, LANES);
 
     case (test_name)
-      "workload"     : test_workload();
-      "rail_off_live": test_rail_off_live();
-      "apb_reset"    : test_apb_reset();
-      "core_reset"   : test_core_reset();
-      "rail"         : test_rail();
-      "bist"         : test_bist();
-      "sweep"        : test_sweep();
-      "sweep_full"   : test_sweep_full();
-      "sweep_edges"  : test_sweep_edges();
-      "registers"    : test_registers();
-      "live_events"  : test_live_events();
-      default        : fail($sformatf("unknown test %s", test_name));
+      "workload"       : test_workload();
+      "rail_off_live"  : test_rail_off_live();
+      "apb_reset"      : test_apb_reset();
+      "core_reset"     : test_core_reset();
+      "rail"           : test_rail();
+      "bist"           : test_bist();
+      "sweep"          : test_sweep();
+      "sweep_full"     : test_sweep_full();
+      "sweep_edges"    : test_sweep_edges();
+      "registers"      : test_registers();
+      "live_events"    : test_live_events();
+      "lock_hysteresis": test_lock_hysteresis();
+      "lock_window"    : test_lock_window();
+      default          : fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_bench();

@@ -6,10 +6,10 @@
   // Vector storage
   // --------------------------------------------------------------------------
 
-  localparam int    MAX_SAMPLES  = 8192;
-  localparam int    MAX_OUTPUTS  = 4096;
+  localparam int    MAX_SAMPLES  = 40960;
+  localparam int    MAX_OUTPUTS  = 20480;
   localparam int    CANDIDATES   = 3;
-  localparam string CASES        = "tests/cases/";
+  localparam string CASES        = "build/eco1/src/tests/cases/";
 
   // Cycles from the closing sample's in_valid to its output's out_valid in
   // the model's vectors
@@ -169,7 +169,7 @@
   logic [24:0] observed_word  [MAX_OUTPUTS];
 
   // rail_lock in every cycle of a recorded case
-  localparam int TRACE_CYCLES = 32768;
+  localparam int TRACE_CYCLES = 163840;
 
   bit lock_trace [TRACE_CYCLES];
 

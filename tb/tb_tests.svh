@@ -9,4 +9,5 @@
   `include "tb_test_reset.svh"
   `include "tb_test_regs.svh"
   `include "tb_test_live.svh"
+  `include "tb_test_lock.svh"
   `include "tb_test_sweep.svh"
