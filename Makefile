@@ -47,7 +47,7 @@ sdc_files = $(sort $(wildcard constraints/$(1)_*.sdc))
 
 SYNTH_SCRIPTS     := tools/synth.tcl
 FLOORPLAN_SCRIPTS  = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/outline.tcl flow/scan.tcl flow/$(1)/pdn.tcl
-PLACE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/scan.tcl flow/report.tcl
+PLACE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/scan.tcl flow/fanout_tree.tcl flow/report.tcl
 CTS_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl
 ROUTE_SCRIPTS      = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl
 ECO_SCRIPTS        = flow/common.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
@@ -243,12 +243,39 @@ test-kit-macros: hilsar_acq-gds
 
 .PHONY: test-kit-macros
 
+# Cell classes against synthesis, reset trees, tie nets and clock gates of
+# each final layout, held to release 1.2's limits, then three faults planted
+# in memory that must each fail it: nine buffers before one reset pin, a
+# buffer on a tie net, and cells added past the limit
+CENSUS := openroad -no_init -no_splash -exit flow/census.tcl
+
+test-census: $(addprefix test-census-,$(LEVELS))
+
+$(addprefix test-census-,$(LEVELS)): test-census-%: %-gds
+	LEVEL=$* $(CENSUS) > $(BUILD)/$*/census.log 2>&1; status=$$?; sed -n '/^Census/,$$p' $(BUILD)/$*/census.log; exit $$status
+	! LEVEL=$* CENSUS_FAULT=reset_chain CENSUS_REPORT=$(BUILD)/$*/census_reset_chain.txt $(CENSUS) > /dev/null 2>&1
+	grep -q "^MISS  reset .*buffers deep, over 8" $(BUILD)/$*/census_reset_chain.txt
+	! LEVEL=$* CENSUS_FAULT=tie_buffer CENSUS_REPORT=$(BUILD)/$*/census_tie_buffer.txt $(CENSUS) > /dev/null 2>&1
+	grep -q "^MISS  tie nets: 1 buffers or inverters" $(BUILD)/$*/census_tie_buffer.txt
+	! LEVEL=$* CENSUS_FAULT=added_cells CENSUS_REPORT=$(BUILD)/$*/census_added_cells.txt $(CENSUS) > /dev/null 2>&1
+	grep -q "^MISS  cells added: " $(BUILD)/$*/census_added_cells.txt
+
+# Power of each level's whole sign-off run by class of cell
+report-power:
+	for level in $(LEVELS); do \
+	    python3 flow/power_classes.py $(BUILD)/signoff/$$level/power/instances.tsv > $(BUILD)/$$level/power_classes.txt || exit 1; \
+	    cat $(BUILD)/$$level/power_classes.txt; \
+	done
+
+.PHONY: test-census $(addprefix test-census-,$(LEVELS)) report-power
+
 # Every level from a clean checkout to GDS, the whole sign-off of each, the
 # partition first, and the project's own checks
 hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full test-mutant-ports
-	$(MAKE) test-flat test-views test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf
+	$(MAKE) test-flat test-views test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf \
+	    test-census report-power
 
 .PHONY: signoff
 

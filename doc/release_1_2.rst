@@ -28,10 +28,19 @@ record of release 1.2, before and after. The causes are these.
 
    * - Class
      - Cause
+   * - Placement buffers
+     - Timing-driven global placement removes the buffers of synthesis and
+       buffers the nets again for timing on a rough placement, 3,745 cells
+       in the partition. It also buffers the scan enable, which the scan
+       swap connects to every flop, into 689 repeaters by the order in which
+       it meets the pins.
    * - Hold cells
-     - Hold is repaired with a margin of 0.1 ns at every endpoint, which only
-       the SRAM inputs need. After the partition's clock tree 10 endpoints
-       missed hold, and the margin padded 530 (392 delay buffers).
+     - The SRAMs hold their inputs for up to 0.9 ns after their clock at the
+       slow corner. With the clock lead of about 0.5 ns that the taps gave,
+       241 of the partition's 1,728 SRAM inputs missed hold after the tree,
+       by up to 0.58 ns, and every one needed delay. The repair on global
+       routes then padded every endpoint under its margin of 0.1 ns further,
+       also those that met it.
    * - Setup buffers
      - After the partition's clock tree 14 endpoints missed setup, worst
        -0.787 ns. Sizing alone took them to -0.004 ns at 2 endpoints. The
@@ -39,13 +48,13 @@ record of release 1.2, before and after. The causes are these.
        and resizing 4,810 cells, most on paths that already met.
    * - Constant nets
      - Synthesis ties the reset pins of flops without a reset to a few tie
-       cells, up to 578 pins each. The fanout repair after placement then
-       buffers these nets into trees like any signal.
+       cells, up to 578 pins each. Placement and the fanout repair then
+       buffer these nets into trees like any signal.
    * - Reset nets
-     - Synthesis leaves each reset as one net of up to 1,176 pins. The fanout
-       repair splits it by the order in which it meets the pins, and setup
-       repair later buffers the branches again, so the pins are reached
-       through chains of up to 30 buffers.
+     - Synthesis leaves each reset as one net of up to 1,176 pins. Placement
+       and the fanout repair split it by the order in which they meet the
+       pins, and the slew repair buffers the long trunks again, so the pins
+       are reached through chains of up to 30 buffers.
    * - Clock power
      - Most of the top's registers load on a qualifier through a multiplexer
        and are clocked in every cycle: the live path takes one sample in four
@@ -112,37 +121,51 @@ expected are these.
 ====================
 
 Each reset net is found by query: the net that reaches the reset pins
-(``RESET_B``) of the level's flops from a driver that is not a buffer. In the
-top these are the core reset, the output of its test-mode bypass
-multiplexer, and the APB reset, and in the partition the reset port. After
-the first global placement and the scan stitch, the buffers that synthesis
-left on these nets are removed, and ``flow/fanout_tree.tcl`` builds a tree
-for each net.
+(``RESET_B``) of the level's flops from a driver that is neither a buffer,
+an inverter nor a tie cell. In the top these are the outputs of the two
+test-mode bypass multiplexers, of the core reset (1,184 pins) and of the APB
+reset (42 pins), and in the partition its reset port (973 pins). A net of at
+most eight loads, such as a reset port that feeds only its synchronizer, is
+left as it is. The switched reset leaves the rail control through its own
+test-mode select and drives only the partition's reset port, so the top
+gives it no tree, and the partition's tree starts at that port.
 
-The tree is built from its loads upward. The loads are split by position
-into groups of at most eight, the kit's fanout limit, and each group gets a
-buffer at its centre. The buffers of one level are the loads of the next,
-until the root drives at most eight. Leaves are ``sg13g2_buf_4``, the levels
-above ``sg13g2_buf_8``, and the last ``sg13g2_buf_16``. For 1,176 pins this
-gives four levels (147, 19, 3 and 1 buffers), within the limit of eight. The
-tree's nets and buffers are set dont_touch, so no later repair buffers them
-again, and the partition's reset port counts as one load of the top's core
-reset tree.
+After the first global placement and the scan stitch, the buffers and
+inverters that synthesis and placement left on each reset net are removed,
+and ``flow/fanout_tree.tcl`` builds a tree for it. The tree is built from
+its loads upward. The loads are split by position into groups of at most
+eight, the kit's fanout limit, and each group gets a buffer at its centre.
+The buffers of one level are the loads of the next, until at most eight
+remain. These hang on one ``sg13g2_buf_16`` beside the driver, which drives
+the trunk. Leaves are ``sg13g2_buf_4`` and the levels between them
+``sg13g2_buf_8``. For 1,184 pins this gives 148, 19 and 3 buffers and the
+root, four levels, within the limit of eight. The tree's nets are set
+dont_touch, so no later repair buffers them again. The trees are built
+before the tie nets are split, so that no tie net is taken for a reset.
+
+The scan enable gets a tree of the same kind from its port, since the
+scan swap connects it to every scan flop and clock gate (3,835 pins in the
+partition, 2,858 in the top).
 
 The recovery path is a synchronizer flop, the bypass multiplexer and the
-tree, about 2.0 ns at the slow corner, against 7.14 ns less uncertainty,
-clock-to-output and recovery time, so a flat recovery slack of at least
-3.0 ns is expected. Removal at the fast corner follows from the tree's own
-delay. Scan shift keeps the bypass, which is the tree's root, unchanged.
+tree, about 2.0 ns at the slow corner, against 7.14 ns less uncertainty and
+recovery time, so the top's flops should have about 3.6 ns of recovery
+slack. The partition's flops are reached through the rail control's select,
+the partition's port and its own tree, within the 1.5 ns outside and 1.2 ns
+inside that Section 8.3 of the specification gives the switched reset, which
+leaves about 2.9 ns before derating. The flat timing reports recovery for
+each reset at the slow corner and removal at the fast corner. Scan shift
+keeps the bypass, which is the tree's root, unchanged.
 
 5 Constant Nets
 ===============
 
-Each tie-high or tie-low net is split into groups of at most eight loads by
-position, and each group gets a tie cell of its own at its centre. The new
-nets are set dont_touch, so no buffer or inverter is ever put on a net driven
-by a tie cell. About 2,830 pins in the partition and 1,620 in the top need
-some 360 and 210 tie cells, in place of the buffer trees of release 1.1.
+Each tie-high or tie-low net, through the buffers and inverters on it, is
+split into groups of at most eight loads by position, and each group gets a
+tie cell of its own value at its centre. The new nets are set dont_touch, so
+no buffer or inverter is put on a net driven by a tie cell. The partition's
+3,613 tied pins take 453 tie cells and the top's 1,880 take 235, in place of
+release 1.1's buffer trees.
 
 6 Repair
 ========
@@ -156,20 +179,33 @@ The repairs of each stage are allowed these changes.
    * - Stage
      - Repair
    * - Placement
-     - Port buffers, and slew, capacitance and fanout repair of the other
-       nets. Reset and tie nets are not touched.
+     - Timing-driven global placement with its own buffering, port buffers,
+       and slew, capacitance and fanout repair of the other nets. Reset,
+       scan-enable and tie nets are not touched.
    * - Clock tree
-     - Setup repair sizes cells and swaps pins first. Buffers are allowed
-       only for endpoints that sizing leaves failing, in a second call that
-       repairs those endpoints alone. Hold is repaired with delay cells with
-       no margin, and the SRAM inputs then get delay cells until their hold
-       slack is 0.1 ns.
+     - Setup repair sizes cells and swaps pins. Buffers are allowed only in
+       a second call, if sizing leaves the worst slack under the stage's
+       margin of 0.30 ns. Hold is repaired only at endpoints under 0.03 ns,
+       and those that meet it get no padding. The SRAM inputs then get
+       ``sg13g2_dlygate4sd1_1`` delay cells until their hold slack is
+       0.1 ns.
    * - Global route
      - As after the clock tree, on the global routes.
+   * - Routed ECO
+     - On extracted parasitics, only if setup or hold misses or an SRAM
+       input is under 0.1 ns, with the same repairs and an incremental
+       route.
 
-The setup repair aims at a margin that gives release 1.1's slack at sign-off
-(partition +0.420 ns, top +0.261 ns), taken from the difference between the
-stage's slack and sign-off's in release 1.1.
+Each SRAM is clocked about 1.0 ns ahead of its wrapper's registers, up from
+0.5 ns, so that its inputs meet the macro's hold time with few delay cells.
+The read path gains the same time, and the inputs have about 5 ns of setup
+slack. The clock tree's leaf clusters may span 200 um, so that most leaves
+drive eight sinks.
+
+The setup targets of Section 7 are release 1.1's sign-off slacks. In
+release 1.1 the partition's sign-off slack (+0.420 ns) lay 0.14 ns above its
+slack on global routes (+0.276 ns), so a stage margin of 0.30 ns aims at
+the target with room for that spread.
 
 7 Targets and Checks
 ====================

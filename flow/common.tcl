@@ -368,13 +368,72 @@ proc report_routed_slack {level stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup margin at the layout's estimates, and hold margins
+set setup_margin      0.30
+set hold_margin       0.03
+set sram_hold_margin  0.10
+set sram_hold_cell    sg13g2_dlygate4sd1_1
+
+# Setup repair sizes cells and swaps pins first. Buffers are allowed in a
+# second call only where these leave endpoints short of the margin.
+proc repair_setup {} {
+    global setup_margin
+    repair_timing -setup -setup_margin $setup_margin -sequence size,swap
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+}
+
+# Data inputs of the SRAMs whose hold slack is under their margin
+proc sram_hold_misses {} {
+    global sram_hold_margin
+    set misses {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
+        if {[string match *CLK [get_property $pin name]]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $sram_hold_margin} {
+            lappend misses $pin
+        }
+    }
+    return $misses
+}
+
+# Hold is repaired everywhere with a small margin. Only the SRAM inputs need
+# 0.1 ns, because the macros' hold at sign-off reads worse than here, so
+# they get delay cells of their own until they have it.
+proc repair_hold {parasitics} {
+    global hold_margin sram_hold_cell
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set misses [sram_hold_misses]
+        if {![llength $misses]} {
+            break
+        }
+        foreach pin $misses {
+            insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold_net
+            incr added
+        }
+        if {$parasitics ne "extracted"} {
+            estimate_parasitics $parasitics
+        }
+    }
+    puts "SRAM hold: $added delay cells, [llength [sram_hold_misses]] inputs short"
+}
+
+# ----------------------------------------------------------------------------
 # Repair after the clock tree
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the tree's mean arrival at the port registers, so
 # the constraints are read again once the tree exists. Both corners are
-# loaded, so hold is repaired at the fast one too, with the margin of 0.1 ns
-# that hold into the kit's SRAMs needs.
+# loaded, so hold is repaired at the fast one too.
 proc repair_after_tree {level sdc_file} {
     detailed_placement
     estimate_parasitics -placement
@@ -385,8 +444,8 @@ proc repair_after_tree {level sdc_file} {
 
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    repair_setup
+    repair_hold -placement
     detailed_placement
     check_placement
 

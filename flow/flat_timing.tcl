@@ -153,6 +153,29 @@ proc time_mode {mode} {
         }
     }
 
+    # Recovery at the slow corner and removal at the fast one, worst by the
+    # register or port that launches each reset and the level it reaches
+    if {$mode eq "func"} {
+        foreach {corner side check} {slow max recovery fast min removal} {
+            set worst [dict create]
+            set ends [dict create]
+            foreach path [find_timing_paths -path_group asynchronous -path_delay $side -scenes $corner \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+                set start [get_full_name [get_property $path startpoint]]
+                set end [get_full_name [get_property $path endpoint]]
+                set key [list $start [expr {[string match $instance/* $end] ? "partition" : "top"}]]
+                set slack [get_property $path slack]
+                dict incr ends $key
+                if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                    dict set worst $key [list $slack $end]
+                }
+            }
+            dict for {key value} $worst {
+                puts $section [list reset $check $corner {*}$key [dict get $ends $key] [format %.3f [lindex $value 0]] [lindex $value 1]]
+            }
+        }
+    }
+
     # Clock arrivals, the late ones of the slow corner and the early ones of
     # the fast corner, from the functional mode alone
     if {$mode eq "func"} {
@@ -207,10 +230,14 @@ foreach mode $modes {
 # Summary
 # ----------------------------------------------------------------------------
 
+# Release 1.2's least recovery slack of every reset at the slow corner
+set min_recovery_ns 3.0
+
 set faults {}
 set figures {}
 set crossings {}
 set clocks {}
+set resets {}
 foreach mode $modes {
     set path $flat_dir/$mode.txt
     if {![file exists $path]} {
@@ -236,6 +263,9 @@ foreach mode $modes {
             }
             clock {
                 dict set clocks [join [lrange $line 1 3] /] [lrange $line 4 end]
+            }
+            reset {
+                lappend resets [lrange $line 1 end]
             }
             unannotated {
                 if {[lindex $line 1] != 0} {
@@ -311,6 +341,29 @@ puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s" mode corner check across 
 foreach row $crossings {
     lassign $row mode corner check direction slack start end
     puts $summary [format "  %-12s %-6s %-6s %-7s %9s  %s -> %s" $mode $corner $check [string map {_ " "} $direction] $slack $start $end]
+}
+puts $summary ""
+puts $summary "Resets in func by launching register or port, recovery at slow and removal at fast (ns)"
+puts $summary [format "  %-9s %-6s %-40s %-10s %6s %8s  %s" check corner launch reaches ends slack "worst endpoint"]
+foreach check {recovery removal} {
+    set seen 0
+    foreach row $resets {
+        lassign $row row_check corner start level count slack end
+        if {$row_check ne $check} {
+            continue
+        }
+        incr seen
+        puts $summary [format "  %-9s %-6s %-40s %-10s %6d %8.3f  %s" $check $corner $start $level $count $slack $end]
+        if {$check eq "recovery" && $slack < $min_recovery_ns} {
+            lappend faults "func $corner: recovery slack $slack ns from $start in the $level, under $min_recovery_ns ns"
+        }
+        if {$check eq "removal" && $slack < 0} {
+            lappend faults "func $corner: removal slack $slack ns from $start in the $level"
+        }
+    }
+    if {!$seen} {
+        lappend faults "func: no $check path"
+    }
 }
 puts $summary ""
 puts $summary "Clock arrival at clock pins in func (ns), late at slow and early at fast"

@@ -31,11 +31,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most. Clusters of 100 um and three buffer sizes gave the least
-# skew and the fewest buffers at this size.
+# eight at most. Clusters of up to 200 um fill more leaves to eight than
+# 100 um did, for 134 fewer buffers and 0.14 ns more latency.
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 100
+    -sink_clustering_size 8 -sink_clustering_max_diameter 200
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -43,11 +43,13 @@ estimate_parasitics -placement
 # SRAM taps
 # ----------------------------------------------------------------------------
 
-# Each SRAM is clocked about 0.5 ns ahead of its wrapper's registers. The
-# read path then gains that time after the access time of up to 5.46 ns,
-# and hold into the macro's inputs needs fewer delay cells. The tap is a
+# Each SRAM is clocked about 1.0 ns ahead of its wrapper's registers. Its
+# inputs hold for up to 0.9 ns after its clock at the slow corner, so with
+# a smaller lead nearly every input fed straight from a flop needs delay
+# cells. The read path gains the same time after the access time of up to
+# 5.46 ns, and the inputs have about 5 ns to spare. The tap is a
 # buffer fed from the tree net whose arrival best gives that lead nearby.
-set sram_lead      0.5
+set sram_lead      1.0
 set tap_delay      0.15
 set tap_reach      600.0
 set tap_cell       sg13g2_buf_4

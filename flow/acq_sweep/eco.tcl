@@ -28,12 +28,14 @@ puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" $setup_slack $h
 
 # Only a layout that misses is touched, because every round reroutes the
 # changed nets and their neighbours.
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+set sram_misses [llength [sram_hold_misses]]
+puts "ECO: $sram_misses SRAM inputs under their hold margin"
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0 || $sram_misses > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    repair_setup
+    repair_hold extracted
     detailed_placement
     filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
     global_connect

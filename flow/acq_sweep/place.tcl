@@ -20,6 +20,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch_chains $scan_chains $async_inputs $build_dir/$level/scan_chains.txt
 
 # ----------------------------------------------------------------------------
+# Reset and scan-enable trees and tie cells
+# ----------------------------------------------------------------------------
+
+# All are built by position before any repair, and their nets are kept from
+# later buffering. The trees go first, so that no tie net is taken for one.
+source $flow_dir/fanout_tree.tcl
+build_reset_trees
+build_port_tree $scan_enable scan_tree
+split_tie_nets
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

@@ -35,8 +35,8 @@ global_route -congestion_report_file $build_dir/$level/5_route.congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_setup
+repair_hold -global_routing
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -121,11 +121,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most. Skew is bounded, so that the port registers stay near the
-# mean arrival.
+# eight at most, over up to 200 um so that most leaves are full. Skew is
+# bounded, so that the port registers stay near the mean arrival.
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.15
+    -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.15
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -304,12 +304,14 @@ estimate_parasitics -placement
 # SRAM taps
 # ----------------------------------------------------------------------------
 
-# Each bank is clocked about 0.5 ns ahead of its wrapper's registers. The
-# read path then gains that time after the access time of up to 5.46 ns,
-# and hold into the macro's inputs needs fewer delay cells. The tap is a
+# Each bank is clocked about 1.0 ns ahead of its wrapper's registers. Its
+# inputs hold for up to 0.9 ns after its clock at the slow corner, so with
+# a smaller lead nearly every input fed straight from a flop needs delay
+# cells. The read path gains the same time after the access time of up to
+# 5.46 ns. The tap is a
 # buffer below the bank's pins, fed from the tree net whose arrival, with
 # the wire to the tap, best gives that lead.
-set sram_lead   0.5
+set sram_lead   1.0
 set tap_cell    sg13g2_buf_8
 set tap_reach   800.0
 set tree_fanout 8

@@ -34,11 +34,13 @@ lassign [extract_and_time routed] setup hold
 
 # Only a failing design is touched: fill comes out, repairs are placed and
 # routed incrementally, and fill goes back.
-if {$setup < 0.0 || $hold < 0.0} {
+set sram_misses [llength [sram_hold_misses]]
+puts "ECO: $sram_misses SRAM inputs under their hold margin"
+if {$setup < 0.0 || $hold < 0.0 || $sram_misses > 0} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    repair_setup
+    repair_hold extracted
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

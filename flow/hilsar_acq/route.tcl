@@ -30,10 +30,14 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_y      [expr {[um [[$sweep getBBox] yMax]] + 5 * $row_height}]
 set diodes       0
 
+# A tree net is held from repair, so it is freed while its diode is joined.
 proc add_diode {net x y} {
     global block diode_master diodes
     set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     $diode setLocation [dbu $x] [dbu $y]
     $diode setPlacementStatus PLACED
     incr diodes
@@ -88,8 +92,8 @@ set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_setup
+repair_hold -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/$level/5_route_congestion.rpt
 
