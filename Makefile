@@ -137,7 +137,7 @@ $(1)-eco:       $(BUILD)/$(1)/final.odb
 $(1)-gds:       $(BUILD)/$(1)/final.gds
 $(1)-views:     $(BUILD)/$(1)/views/$(1).lef
 
-$(1)-signoff: $(1)-gds $(1)-views
+$(1)-signoff: $(1)-gds $(1)-views bench-cases
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-gds $(1)-views $(1)-signoff
@@ -169,11 +169,22 @@ $(BUILD)/acq_sweep/stamps/equivalence: $(BUILD)/acq_sweep/3_place.odb FORCE
 $(BUILD)/acq_sweep/equivalence/report.json: $(BUILD)/acq_sweep/stamps/equivalence
 	$(EQUIVALENCE) acq_sweep $(BUILD)/acq_sweep/3_place.v $(BUILD)/acq_sweep/synth $(BUILD)/acq_sweep/equivalence
 
+# The locked bench reads the live path's vectors from build/eco1/src, where
+# release 1.1's ECO wrote its patched copy of tests/cases, so every bench
+# run gets that copy first.
+BENCH_CASES := $(BUILD)/eco1/src/tests/cases
+
+bench-cases:
+	@mkdir -p $(BENCH_CASES)
+	rsync -rc --delete tests/cases/ $(BENCH_CASES)/
+
+.PHONY: bench-cases
+
 # The lock, the benches, their coverage and their mutant scores, a level
 # a target so that make -j runs them side by side
 test-function: $(addprefix test-function-,$(LEVELS))
 
-$(addprefix test-function-,$(LEVELS)): test-function-%:
+$(addprefix test-function-,$(LEVELS)): test-function-%: bench-cases
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/$*_bench
 
 test-equivalence: $(BUILD)/acq_sweep/equivalence/report.json
@@ -203,7 +214,7 @@ test-xreset:
 
 # Sweeps of 255 and 256 hypotheses, about a million cycles, outside the
 # sign-off bench's time budget
-test-sweep-full:
+test-sweep-full: bench-cases
 	SIMULATION="$(SIMULATION)" tests/sweep_full/run.sh
 
 # Every partition port in every cycle of the bench, on the RTL and with each
@@ -260,6 +271,17 @@ $(addprefix test-census-,$(LEVELS)): test-census-%: %-gds
 	! LEVEL=$* CENSUS_FAULT=added_cells CENSUS_REPORT=$(BUILD)/$*/census_added_cells.txt $(CENSUS) > /dev/null 2>&1
 	grep -q "^MISS  cells added: " $(BUILD)/$*/census_added_cells.txt
 
+# The top's abstract against release 1.1's, whose outline, ports, pin
+# positions and pin order are frozen, and a copy with one pin moved that
+# must fail
+FROZEN_LEF := views/hilsar_acq_eco1/hilsar_acq.lef
+
+test-abstract: hilsar_acq-views
+	python3 flow/check_abstract.py $(FROZEN_LEF) $(BUILD)/hilsar_acq/views/hilsar_acq.lef
+	python3 flow/check_abstract.py $(FROZEN_LEF) $(BUILD)/hilsar_acq/views/hilsar_acq.lef --plant $(BUILD)/hilsar_acq/planted_abstract.lef
+	! python3 flow/check_abstract.py $(FROZEN_LEF) $(BUILD)/hilsar_acq/planted_abstract.lef > $(BUILD)/hilsar_acq/planted_abstract.txt
+	grep -q "^MISS  line .* without antenna values" $(BUILD)/hilsar_acq/planted_abstract.txt
+
 # Power of each level's whole sign-off run by class of cell
 report-power:
 	for level in $(LEVELS); do \
@@ -267,7 +289,7 @@ report-power:
 	    cat $(BUILD)/$$level/power_classes.txt; \
 	done
 
-.PHONY: test-census $(addprefix test-census-,$(LEVELS)) report-power
+.PHONY: test-census $(addprefix test-census-,$(LEVELS)) test-abstract report-power
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, the
 # partition first, and the project's own checks
@@ -275,7 +297,7 @@ hilsar_acq-signoff: acq_sweep-signoff
 
 signoff: acq_sweep-signoff hilsar_acq-signoff test-iso test-xreset test-sweep-full test-mutant-ports
 	$(MAKE) test-flat test-views test-scan-shift test-bist-netlist test-iso-netlist test-kit-macros test-floorplan-top test-upf \
-	    test-census report-power
+	    test-census test-abstract report-power
 
 .PHONY: signoff
 

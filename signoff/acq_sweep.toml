@@ -80,3 +80,17 @@ input_ns  = [0.0, 15.0]
 output_ns = [0.0, 15.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Power at the workload 5% below release 1.1's 30.22 mW, with no setup
+# margin given back: release 1.1's sign-off slack was +0.420 ns.
+[[goal]]
+figure = "power_mw"
+max    = 28.70
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.420

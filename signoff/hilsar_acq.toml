@@ -68,6 +68,21 @@ sources.VSS    = [["TopMetal2",  646.92, 1062.94], ["TopMetal2", 1920.60, 1062.9
                   ["TopMetal2", 1283.76,  451.34], ["TopMetal2", 2132.03,  451.34]]
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Power at the workload, partition included, 10% below release 1.1's
+# 52.67 mW, with no setup margin given back: release 1.1's sign-off slack
+# was +0.261 ns.
+[[goal]]
+figure = "power_mw"
+max    = 47.40
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.261
+
+# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 

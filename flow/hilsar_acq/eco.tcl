@@ -14,9 +14,12 @@ set_propagated_clock [all_clocks]
 
 set extraction_rules $orfs_ihp/rcx_patterns.rules
 
+# Timing sees the extracted wires only once they are read back as SPEF.
 proc extract_and_time {label} {
-    global extraction_rules sdc_file
+    global extraction_rules sdc_file level
     extract_parasitics -ext_model_file $extraction_rules
+    write_spef [stage_file $level 5_route_$label spef]
+    read_spef [stage_file $level 5_route_$label spef]
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
