@@ -14,6 +14,7 @@ module acq_apb (
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
+  input  logic        scan_en,
 
   // Core clock domain
   input  logic        clk,
@@ -43,10 +44,7 @@ module acq_apb (
   // No reset, so that a transfer that begins while the reset synchronizer
   // is still releasing is seen once the APB half leaves reset.
   always_ff @(posedge apb_pclk) begin
-    psel_q   <= apb_psel;
-    pwrite_q <= apb_pwrite;
-    paddr_q  <= apb_paddr[11:2];
-    pwdata_q <= apb_pwdata;
+    psel_q <= apb_psel;
   end
 
   // --------------------------------------------------------------------------
@@ -124,7 +122,6 @@ module acq_apb (
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
       pready_q2   <= 1'b0;
     end else begin
       pready_q2   <= apb_pready;
@@ -141,7 +138,6 @@ module acq_apb (
           if (core_in_reset) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
             apb_state   <= APB_IDLE;
           end else if (!ack_sync && !busy_sync) begin
             request   <= 1'b1;
@@ -154,13 +150,11 @@ module acq_apb (
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
             apb_state   <= APB_IDLE;
           end else if (ack_sync) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= core_error;
-            apb_prdata  <= core_error ? 32'd0 : core_rdata;
             apb_state   <= APB_IDLE;
           end
         end
@@ -172,14 +166,76 @@ module acq_apb (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic prdata_load;
+  logic prdata_clk;
+
+  assign prdata_load = ((apb_state == APB_WAIT) & core_in_reset)
+                     | ((apb_state == APB_REQUEST) & (core_in_reset | ack_sync));
+
+  acq_clock_gate u_prdata_gate (
+    .clk       (apb_pclk),
+    .enable    (prdata_load),
+    .scan_en   (scan_en),
+    .clk_gated (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= '0;
+    end else if (apb_state == APB_REQUEST && !core_in_reset && !core_error) begin
+      apb_prdata <= core_rdata;
+    end else begin
+      apb_prdata <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfer registers
+  // --------------------------------------------------------------------------
+
+  // The bus registers have no reset either and are read only in APB_WAIT.
+  // Each cycle of APB_WAIT follows one of APB_WAIT or one of APB_IDLE with
+  // a transfer, so they load in those cycles alone.
+  logic bus_load;
+  logic bus_clk;
+
+  assign bus_load = ((apb_state == APB_IDLE) & transfer) | (apb_state == APB_WAIT);
+
+  acq_clock_gate u_bus_gate (
+    .clk       (apb_pclk),
+    .enable    (bus_load),
+    .scan_en   (scan_en),
+    .clk_gated (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    pwrite_q <= apb_pwrite;
+    paddr_q  <= apb_paddr[11:2];
+    pwdata_q <= apb_pwdata;
+  end
+
   // Held while the request is up; never cleared by the APB reset, because
   // the core may still be reading them for an access it has taken.
-  always_ff @(posedge apb_pclk) begin
-    if (apb_state == APB_WAIT && !core_in_reset && !ack_sync && !busy_sync) begin
-      request_write <= pwrite_q;
-      request_addr  <= paddr_q;
-      request_wdata <= pwdata_q;
-    end
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = (apb_state == APB_WAIT) & ~core_in_reset & ~ack_sync & ~busy_sync;
+
+  acq_clock_gate u_request_gate (
+    .clk       (apb_pclk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .clk_gated (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= pwrite_q;
+    request_addr  <= paddr_q;
+    request_wdata <= pwdata_q;
   end
 
   // ==========================================================================
@@ -251,21 +307,35 @@ module acq_apb (
   end
 
   // Access registers
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && request_sync && request_seen_low) begin
-      access_write <= request_write;
-      access_addr  <= request_addr;
-      access_wdata <= request_wdata;
-    end
+  logic access_clk;
+
+  acq_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (core_state == CORE_IDLE && request_sync && request_seen_low),
+    .scan_en   (scan_en),
+    .clk_gated (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= request_write;
+    access_addr  <= request_addr;
+    access_wdata <= request_wdata;
   end
 
   // Read data and error stay stable while the acknowledge is up. The core
   // reset leaves them alone.
-  always_ff @(posedge clk) begin
-    if (core_state == CORE_ACCESS && access_done) begin
-      core_rdata <= access_rdata;
-      core_error <= access_error;
-    end
+  logic response_clk;
+
+  acq_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (core_state == CORE_ACCESS && access_done),
+    .scan_en   (scan_en),
+    .clk_gated (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    core_rdata <= access_rdata;
+    core_error <= access_error;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module acq_mbist
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Start and interlocks
   input  logic                    start_apb,
@@ -65,10 +66,19 @@ module acq_mbist
   assign pin_rise = start_pin_sync & ~pin_previous;
   assign start    = ~busy & (start_apb | (pin_rise & ~sweep_busy));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic refused_clk;
+
+  acq_clock_gate u_refused_gate (
+    .clk       (clk),
+    .enable    (pin_rise && sweep_busy && refused_count != 8'hFF),
+    .scan_en   (scan_en),
+    .clk_gated (refused_clk)
+  );
+
+  always_ff @(posedge refused_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_count <= '0;
-    end else if (pin_rise && sweep_busy && refused_count != 8'hFF) begin
+    end else begin
       refused_count <= refused_count + 8'd1;
     end
   end
@@ -112,8 +122,6 @@ module acq_mbist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= BIST_IDLE;
-      element     <= '0;
-      address     <= '0;
       second_op   <= 1'b0;
       drain_count <= '0;
       busy        <= 1'b0;
@@ -122,8 +130,6 @@ module acq_mbist
       bist_men    <= 1'b0;
       bist_wen    <= 1'b0;
       bist_ren    <= 1'b0;
-      bist_addr   <= '0;
-      bist_data   <= 1'b0;
       bist_cmp    <= 1'b0;
     end else begin
       bist_men <= 1'b0;
@@ -137,8 +143,6 @@ module acq_mbist
             busy    <= 1'b1;
             done    <= 1'b0;
             bist_en <= 1'b1;
-            element <= '0;
-            address <= '0;
             state   <= BIST_ENABLE;
           end
         end
@@ -149,27 +153,19 @@ module acq_mbist
         end
 
         BIST_RUN: begin
-          bist_men  <= 1'b1;
-          bist_addr <= address;
+          bist_men <= 1'b1;
           if (element_reads && !second_op) begin
-            bist_ren  <= 1'b1;
-            bist_cmp  <= 1'b1;
-            bist_data <= read_value;
+            bist_ren <= 1'b1;
+            bist_cmp <= 1'b1;
           end else begin
-            bist_wen  <= 1'b1;
-            bist_data <= write_value;
+            bist_wen <= 1'b1;
           end
 
           if (!last_op) begin
             second_op <= 1'b1;
           end else begin
             second_op <= 1'b0;
-            if (!last_address) begin
-              address <= element_down ? address - 8'd1 : address + 8'd1;
-            end else if (element != 3'(BIST_ELEMENTS - 1)) begin
-              element <= element + 3'd1;
-              address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-            end else begin
+            if (last_address && element == 3'(BIST_ELEMENTS - 1)) begin
               state <= BIST_IDLE_AFTER;
             end
           end
@@ -203,22 +199,92 @@ module acq_mbist
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Address and element
+  // --------------------------------------------------------------------------
+
+  logic address_load;
+  logic address_clk;
+
+  assign address_load = ((state == BIST_IDLE) & start) | ((state == BIST_RUN) & last_op);
+
+  acq_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (address_load),
+    .scan_en   (scan_en),
+    .clk_gated (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element <= '0;
+      address <= '0;
+    end else if (state == BIST_IDLE) begin
+      element <= '0;
+      address <= '0;
+    end else if (!last_address) begin
+      address <= element_down ? address - 8'd1 : address + 8'd1;
+    end else if (element != 3'(BIST_ELEMENTS - 1)) begin
+      element <= element + 3'd1;
+      address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command address and data
+  // --------------------------------------------------------------------------
+
+  logic [2:0] command_element;
+  logic       command_clk;
+
+  acq_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (state == BIST_RUN),
+    .scan_en   (scan_en),
+    .clk_gated (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_addr <= '0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_addr <= address;
+      bist_data <= (element_reads && !second_op) ? read_value : write_value;
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
+    command_element <= element;
+  end
+
   // ==========================================================================
   // Fail capture
   // ==========================================================================
 
+  // The capture registers are read only while BIST is busy, and every busy
+  // cycle follows a busy cycle or the start, so they load in those cycles
+  // alone. After a core reset the delay line keeps its old contents while
+  // bist_addr returns to 0. Its last stage is read only with a fail flag, and
+  // none can arrive in the first cycles of the next run, because the reset
+  // clears the whole fail path and no read comes before element 1.
+  logic capture_load;
+  logic capture_clk;
+
+  assign capture_load = ((state == BIST_IDLE) & start) | busy;
+
+  acq_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .scan_en   (scan_en),
+    .clk_gated (capture_clk)
+  );
+
   // Element and address of each command, delayed to meet its fail flag
   logic [2:0] element_pipe [FAIL_LATENCY];
   logic [7:0] address_pipe [FAIL_LATENCY];
-  logic [2:0] command_element;
 
-  always_ff @(posedge clk) begin
-    if (state == BIST_RUN) begin
-      command_element <= element;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     element_pipe[0] <= command_element;
     address_pipe[0] <= bist_addr;
     for (int stage = 1; stage < FAIL_LATENCY; stage++) begin
@@ -232,7 +298,7 @@ module acq_mbist
   logic                  sweep_tested;
   logic [3:0]            first_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= '0;
     end else begin
@@ -253,46 +319,61 @@ module acq_mbist
 
   // The switched macros count as tested only if the domain was ready at the
   // start and stayed ready to the end.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_tested  <= 1'b0;
-      fail_map      <= '0;
-      untested_map  <= '0;
+      sweep_tested <= 1'b0;
+      fail_map     <= '0;
+      untested_map <= '0;
+      fail         <= 1'b0;
+    end else if (state == BIST_IDLE && start) begin
+      sweep_tested <= domain_ready;
+      fail_map     <= '0;
+      untested_map <= domain_ready ? '0 : SWEEP_MASK;
+      fail         <= 1'b0;
+    end else begin
+      if (sweep_tested && !domain_ready) begin
+        sweep_tested <= 1'b0;
+        untested_map <= SWEEP_MASK;
+        fail_map     <= (fail_map | fail_masked) & ~SWEEP_MASK;
+      end else begin
+        fail_map <= fail_map | fail_masked;
+      end
+
+      if (state == BIST_DRAIN && drain_count == 4'd0) begin
+        fail <= (fail_map != '0) | (untested_map != '0) | (fail_masked != '0);
+      end
+    end
+  end
+
+  // First failure
+  logic first_load;
+  logic first_clk;
+
+  assign first_load = ((state == BIST_IDLE) & start) | (busy & ~first_valid & (fail_masked != '0));
+
+  acq_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_load),
+    .scan_en   (scan_en),
+    .clk_gated (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_valid   <= 1'b0;
       first_macro   <= '0;
       first_addr    <= '0;
       first_element <= '0;
-      fail          <= 1'b0;
+    end else if (state == BIST_IDLE && start) begin
+      first_valid   <= 1'b0;
+      first_macro   <= '0;
+      first_addr    <= '0;
+      first_element <= '0;
     end else begin
-      if (state == BIST_IDLE && start) begin
-        sweep_tested  <= domain_ready;
-        fail_map      <= '0;
-        untested_map  <= domain_ready ? '0 : SWEEP_MASK;
-        first_valid   <= 1'b0;
-        first_macro   <= '0;
-        first_addr    <= '0;
-        first_element <= '0;
-        fail          <= 1'b0;
-      end else if (busy) begin
-        if (sweep_tested && !domain_ready) begin
-          sweep_tested <= 1'b0;
-          untested_map <= SWEEP_MASK;
-          fail_map     <= (fail_map | fail_masked) & ~SWEEP_MASK;
-        end else begin
-          fail_map <= fail_map | fail_masked;
-        end
-
-        if (!first_valid && fail_masked != '0) begin
-          first_valid   <= 1'b1;
-          first_macro   <= first_index;
-          first_addr    <= address_pipe[FAIL_LATENCY-1];
-          first_element <= element_pipe[FAIL_LATENCY-1];
-        end
-
-        if (state == BIST_DRAIN && drain_count == 4'd0) begin
-          fail <= (fail_map != '0) | (untested_map != '0) | (fail_masked != '0);
-        end
-      end
+      first_valid   <= 1'b1;
+      first_macro   <= first_index;
+      first_addr    <= address_pipe[FAIL_LATENCY-1];
+      first_element <= element_pipe[FAIL_LATENCY-1];
     end
   end
 

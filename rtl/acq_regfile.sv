@@ -7,6 +7,7 @@ module acq_regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Bridge
   input  logic        access_valid,
@@ -185,8 +186,7 @@ module acq_regfile
   // Sweep results
   // ==========================================================================
 
-  // Endpoints of the partition's outputs. The seed is loaded only while the
-  // domain is up, so that it survives a power-down of the sweep.
+  // Endpoints of the partition's outputs
   logic        cfg_busy_q;
   logic        cfg_done_q;
   logic [7:0]  cfg_replay_q;
@@ -201,31 +201,53 @@ module acq_regfile
       cfg_busy_q   <= 1'b0;
       cfg_done_q   <= 1'b0;
       cfg_replay_q <= '0;
-      seed_valid_q <= 1'b0;
-      seed_index_q <= '0;
-      seed_set     <= '0;
-      seed_step    <= '0;
-      seed_score_q <= '0;
       reg_ack_q    <= 1'b0;
     end else begin
       cfg_busy_q   <= cfg_busy_in;
       cfg_done_q   <= cfg_done_in;
       cfg_replay_q <= cfg_replay_in;
       reg_ack_q    <= reg_ack_in;
-      if (domain_ready) begin
-        seed_valid_q <= seed_valid_in;
-        seed_index_q <= seed_index_in;
-        seed_set     <= seed_set_in;
-        seed_step    <= seed_step_in;
-        seed_score_q <= seed_score_in;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_ack_in) begin
-      reg_rdata_q <= reg_rdata_in;
+  // The seed is loaded only while the domain is up, so that it survives a
+  // power-down of the sweep.
+  logic seed_clk;
+
+  acq_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (domain_ready),
+    .scan_en   (scan_en),
+    .clk_gated (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_valid_q <= 1'b0;
+      seed_index_q <= '0;
+      seed_set     <= '0;
+      seed_step    <= '0;
+      seed_score_q <= '0;
+    end else begin
+      seed_valid_q <= seed_valid_in;
+      seed_index_q <= seed_index_in;
+      seed_set     <= seed_set_in;
+      seed_step    <= seed_step_in;
+      seed_score_q <= seed_score_in;
     end
+  end
+
+  logic reg_rdata_clk;
+
+  acq_clock_gate u_reg_rdata_gate (
+    .clk       (clk),
+    .enable    (reg_ack_in),
+    .scan_en   (scan_en),
+    .clk_gated (reg_rdata_clk)
+  );
+
+  always_ff @(posedge reg_rdata_clk) begin
+    reg_rdata_q <= reg_rdata_in;
   end
 
   // ==========================================================================
@@ -426,13 +448,10 @@ module acq_regfile
       write_q      <= 1'b0;
       access_done  <= 1'b0;
       access_error <= 1'b0;
-      access_rdata <= '0;
       coef_req     <= 1'b0;
       reg_req      <= 1'b0;
       mem_partition <= 1'b0;
       mem_read     <= 1'b0;
-      mem_rdata_lo <= '0;
-      mem_rdata_hi <= '0;
     end else begin
       access_done <= 1'b0;
       coef_req    <= 1'b0;
@@ -448,7 +467,6 @@ module acq_regfile
 
         ACCESS_EXECUTE: begin
           access_error <= command_error;
-          access_rdata <= (write_q || command_error) ? 32'd0 : read_value;
           if (write_ok && select == SEL_MEM_CMD && (mem_do_write || mem_do_read)) begin
             mem_partition <= mem_is_sweep;
             mem_read      <= mem_do_read;
@@ -465,18 +483,10 @@ module acq_regfile
         // the acknowledge would never come.
         ACCESS_MEMORY: begin
           if (mem_partition && reg_ack_q) begin
-            if (mem_read) begin
-              mem_rdata_lo <= reg_rdata_q[31:0] & mem_mask[31:0];
-              mem_rdata_hi <= reg_rdata_q[63:32] & mem_mask[63:32];
-            end
             access_done  <= 1'b1;
             access_state <= ACCESS_IDLE;
           end else if (!mem_partition && coef_ack) begin
             access_error <= coef_error;
-            if (mem_read && !coef_error) begin
-              mem_rdata_lo <= coef_rdata[31:0];
-              mem_rdata_hi <= coef_rdata[63:32];
-            end
             access_done  <= 1'b1;
             access_state <= ACCESS_IDLE;
           end else if ((mem_partition && !domain_ready) || bist_busy) begin
@@ -490,6 +500,53 @@ module acq_regfile
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic access_rdata_clk;
+
+  acq_clock_gate u_access_rdata_gate (
+    .clk       (clk),
+    .enable    (executing),
+    .scan_en   (scan_en),
+    .clk_gated (access_rdata_clk)
+  );
+
+  always_ff @(posedge access_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else begin
+      access_rdata <= (write_q || command_error) ? 32'd0 : read_value;
+    end
+  end
+
+  logic mem_rdata_load;
+  logic mem_rdata_clk;
+
+  assign mem_rdata_load = (access_state == ACCESS_MEMORY) & mem_read
+                        & ((mem_partition & reg_ack_q) | (~mem_partition & coef_ack & ~coef_error));
+
+  acq_clock_gate u_mem_rdata_gate (
+    .clk       (clk),
+    .enable    (mem_rdata_load),
+    .scan_en   (scan_en),
+    .clk_gated (mem_rdata_clk)
+  );
+
+  always_ff @(posedge mem_rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_rdata_lo <= '0;
+      mem_rdata_hi <= '0;
+    end else if (mem_partition) begin
+      mem_rdata_lo <= reg_rdata_q[31:0] & mem_mask[31:0];
+      mem_rdata_hi <= reg_rdata_q[63:32] & mem_mask[63:32];
+    end else begin
+      mem_rdata_lo <= coef_rdata[31:0];
+      mem_rdata_hi <= coef_rdata[63:32];
     end
   end
 
@@ -512,27 +569,8 @@ module acq_regfile
       seed_auto      <= 1'b0;
       set_write      <= 1'b0;
       step_write     <= 1'b0;
-      kp_shift       <= '0;
-      ki_shift       <= '0;
-      fll_shift      <= '0;
-      fll_ki_shift   <= '0;
-      live_freq      <= '0;
       live_freq_load <= 1'b0;
-      lock_threshold <= '0;
-      lock_window    <= '0;
-      lock_hysteresis <= '0;
-      cfg_count      <= '0;
-      cfg_step0      <= '0;
-      cfg_step_inc   <= '0;
-      cfg_set0       <= '0;
-      cfg_set_shift  <= '0;
-      cfg_kp_shift   <= '0;
-      cfg_ki_shift   <= '0;
       pd_req         <= 1'b0;
-      mem_index      <= '0;
-      coef_addr      <= '0;
-      mem_wdata_lo   <= '0;
-      mem_wdata_hi   <= '0;
       overrun_q      <= 1'b0;
     end else begin
       live_freq_load <= 1'b0;
@@ -554,43 +592,207 @@ module acq_regfile
             fll_en    <= access_wdata[3];
             seed_auto <= access_wdata[4];
           end
-          SEL_LIVE_SET:       set_write <= 1'b1;
-          SEL_LIVE_STEP:      step_write <= 1'b1;
-          SEL_LIVE_GAIN: begin
-            kp_shift     <= access_wdata[3:0];
-            ki_shift     <= access_wdata[7:4];
-            fll_shift    <= access_wdata[11:8];
-            fll_ki_shift <= access_wdata[15:12];
-          end
-          SEL_LIVE_FREQ: begin
-            live_freq      <= access_wdata[23:0];
-            live_freq_load <= 1'b1;
-          end
-          SEL_LOCK_CFG: begin
-            lock_threshold  <= access_wdata[15:0];
-            lock_window     <= access_wdata[23:16];
-            lock_hysteresis <= access_wdata[31:24];
-          end
-          SEL_SWEEP_COUNT:    cfg_count <= access_wdata[8:0];
-          SEL_SWEEP_STEP0:    cfg_step0 <= access_wdata;
-          SEL_SWEEP_STEP_INC: cfg_step_inc <= access_wdata;
-          SEL_SWEEP_SET: begin
-            cfg_set0      <= access_wdata[5:0];
-            cfg_set_shift <= access_wdata[10:8];
-            cfg_kp_shift  <= access_wdata[19:16];
-            cfg_ki_shift  <= access_wdata[23:20];
-          end
-          SEL_RAIL_CTRL:      pd_req <= access_wdata[0];
-          SEL_MEM_ADDR: begin
-            coef_addr <= access_wdata[7:0];
-            mem_index <= access_wdata[11:8];
-          end
-          SEL_MEM_WDATA_LO:   mem_wdata_lo <= access_wdata;
-          SEL_MEM_WDATA_HI:   mem_wdata_hi <= access_wdata;
+          SEL_LIVE_SET:  set_write <= 1'b1;
+          SEL_LIVE_STEP: step_write <= 1'b1;
+          SEL_LIVE_FREQ: live_freq_load <= 1'b1;
+          SEL_RAIL_CTRL: pd_req <= access_wdata[0];
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Live path configuration
+  // --------------------------------------------------------------------------
+
+  logic live_gain_clk;
+  logic live_freq_clk;
+  logic lock_cfg_clk;
+
+  acq_clock_gate u_live_gain_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_LIVE_GAIN),
+    .scan_en   (scan_en),
+    .clk_gated (live_gain_clk)
+  );
+
+  always_ff @(posedge live_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift     <= '0;
+      ki_shift     <= '0;
+      fll_shift    <= '0;
+      fll_ki_shift <= '0;
+    end else begin
+      kp_shift     <= access_wdata[3:0];
+      ki_shift     <= access_wdata[7:4];
+      fll_shift    <= access_wdata[11:8];
+      fll_ki_shift <= access_wdata[15:12];
+    end
+  end
+
+  acq_clock_gate u_live_freq_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_LIVE_FREQ),
+    .scan_en   (scan_en),
+    .clk_gated (live_freq_clk)
+  );
+
+  always_ff @(posedge live_freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_freq <= '0;
+    end else begin
+      live_freq <= access_wdata[23:0];
+    end
+  end
+
+  acq_clock_gate u_lock_cfg_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_LOCK_CFG),
+    .scan_en   (scan_en),
+    .clk_gated (lock_cfg_clk)
+  );
+
+  always_ff @(posedge lock_cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_threshold  <= '0;
+      lock_window     <= '0;
+      lock_hysteresis <= '0;
+    end else begin
+      lock_threshold  <= access_wdata[15:0];
+      lock_window     <= access_wdata[23:16];
+      lock_hysteresis <= access_wdata[31:24];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep configuration
+  // --------------------------------------------------------------------------
+
+  logic sweep_count_clk;
+  logic sweep_step0_clk;
+  logic sweep_step_inc_clk;
+  logic sweep_set_clk;
+
+  acq_clock_gate u_sweep_count_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_SWEEP_COUNT),
+    .scan_en   (scan_en),
+    .clk_gated (sweep_count_clk)
+  );
+
+  always_ff @(posedge sweep_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_count <= '0;
+    end else begin
+      cfg_count <= access_wdata[8:0];
+    end
+  end
+
+  acq_clock_gate u_sweep_step0_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_SWEEP_STEP0),
+    .scan_en   (scan_en),
+    .clk_gated (sweep_step0_clk)
+  );
+
+  always_ff @(posedge sweep_step0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_step0 <= '0;
+    end else begin
+      cfg_step0 <= access_wdata;
+    end
+  end
+
+  acq_clock_gate u_sweep_step_inc_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_SWEEP_STEP_INC),
+    .scan_en   (scan_en),
+    .clk_gated (sweep_step_inc_clk)
+  );
+
+  always_ff @(posedge sweep_step_inc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_step_inc <= '0;
+    end else begin
+      cfg_step_inc <= access_wdata;
+    end
+  end
+
+  acq_clock_gate u_sweep_set_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_SWEEP_SET),
+    .scan_en   (scan_en),
+    .clk_gated (sweep_set_clk)
+  );
+
+  always_ff @(posedge sweep_set_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_set0      <= '0;
+      cfg_set_shift <= '0;
+      cfg_kp_shift  <= '0;
+      cfg_ki_shift  <= '0;
+    end else begin
+      cfg_set0      <= access_wdata[5:0];
+      cfg_set_shift <= access_wdata[10:8];
+      cfg_kp_shift  <= access_wdata[19:16];
+      cfg_ki_shift  <= access_wdata[23:20];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM access registers
+  // --------------------------------------------------------------------------
+
+  logic mem_addr_clk;
+  logic mem_wdata_lo_clk;
+  logic mem_wdata_hi_clk;
+
+  acq_clock_gate u_mem_addr_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_MEM_ADDR),
+    .scan_en   (scan_en),
+    .clk_gated (mem_addr_clk)
+  );
+
+  always_ff @(posedge mem_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_addr <= '0;
+      mem_index <= '0;
+    end else begin
+      coef_addr <= access_wdata[7:0];
+      mem_index <= access_wdata[11:8];
+    end
+  end
+
+  acq_clock_gate u_mem_wdata_lo_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_MEM_WDATA_LO),
+    .scan_en   (scan_en),
+    .clk_gated (mem_wdata_lo_clk)
+  );
+
+  always_ff @(posedge mem_wdata_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wdata_lo <= '0;
+    end else begin
+      mem_wdata_lo <= access_wdata;
+    end
+  end
+
+  acq_clock_gate u_mem_wdata_hi_gate (
+    .clk       (clk),
+    .enable    (write_ok && select == SEL_MEM_WDATA_HI),
+    .scan_en   (scan_en),
+    .clk_gated (mem_wdata_hi_clk)
+  );
+
+  always_ff @(posedge mem_wdata_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wdata_hi <= '0;
+    end else begin
+      mem_wdata_hi <= access_wdata;
     end
   end
 
@@ -612,8 +814,6 @@ module acq_regfile
       sweep_state     <= SWEEP_IDLE;
       sweep_done      <= 1'b0;
       seed_check      <= 1'b0;
-      capture_count   <= '0;
-      sweep_cycles    <= '0;
       capture_request <= 1'b0;
       cfg_start       <= 1'b0;
       cfg_abort       <= 1'b0;
@@ -627,18 +827,11 @@ module acq_regfile
       bist_start      <= 1'b0;
       seed_check      <= 1'b0;
 
-      if (sweep_state != SWEEP_IDLE && sweep_cycles != 24'hFF_FFFF) begin
-        sweep_cycles <= sweep_cycles + 24'd1;
-      end
-
       case (sweep_state)
         SWEEP_CAPTURE: begin
-          if (cap_valid) begin
-            capture_count <= capture_count + 11'd1;
-            if (capture_count == 11'(CAPTURE_SAMPLES - 1)) begin
-              cfg_start   <= 1'b1;
-              sweep_state <= SWEEP_START;
-            end
+          if (cap_valid && capture_count == 11'(CAPTURE_SAMPLES - 1)) begin
+            cfg_start   <= 1'b1;
+            sweep_state <= SWEEP_START;
           end
         end
 
@@ -677,8 +870,6 @@ module acq_regfile
           sweep_state <= SWEEP_IDLE;
         end else if (sweep_start_cmd) begin
           capture_request <= 1'b1;
-          capture_count   <= '0;
-          sweep_cycles    <= '0;
           sweep_done      <= 1'b0;
           sweep_state     <= SWEEP_CAPTURE;
         end
@@ -691,6 +882,55 @@ module acq_regfile
       if (write_ok && select == SEL_BIST_CMD && access_wdata[0]) begin
         bist_start <= 1'b1;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep counters
+  // --------------------------------------------------------------------------
+
+  logic sweep_start_write;
+  logic capture_count_load;
+  logic sweep_cycles_load;
+  logic capture_count_clk;
+  logic sweep_cycles_clk;
+
+  assign sweep_start_write  = write_ok & (select == SEL_SWEEP_CMD) & sweep_start_cmd;
+  assign capture_count_load = sweep_start_write | ((sweep_state == SWEEP_CAPTURE) & cap_valid);
+  assign sweep_cycles_load  = sweep_start_write
+                            | ((sweep_state != SWEEP_IDLE) & (sweep_cycles != 24'hFF_FFFF));
+
+  acq_clock_gate u_capture_count_gate (
+    .clk       (clk),
+    .enable    (capture_count_load),
+    .scan_en   (scan_en),
+    .clk_gated (capture_count_clk)
+  );
+
+  always_ff @(posedge capture_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_count <= '0;
+    end else if (sweep_start_write) begin
+      capture_count <= '0;
+    end else begin
+      capture_count <= capture_count + 11'd1;
+    end
+  end
+
+  acq_clock_gate u_sweep_cycles_gate (
+    .clk       (clk),
+    .enable    (sweep_cycles_load),
+    .scan_en   (scan_en),
+    .clk_gated (sweep_cycles_clk)
+  );
+
+  always_ff @(posedge sweep_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_cycles <= '0;
+    end else if (sweep_start_write) begin
+      sweep_cycles <= '0;
+    end else begin
+      sweep_cycles <= sweep_cycles + 24'd1;
     end
   end
 

@@ -85,6 +85,7 @@ module hilsar_acq
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
+    .scan_en      (test_scan_en),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .access_valid (access_valid),
@@ -201,6 +202,7 @@ module hilsar_acq
   acq_regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (test_scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_addr        (access_addr),
@@ -538,6 +540,7 @@ module hilsar_acq
   acq_mbist u_mbist (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (test_scan_en),
     .start_apb      (bist_start),
     .start_pin_sync (bist_start_sync),
     .sweep_busy     (sweep_busy),
