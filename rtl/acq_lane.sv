@@ -97,11 +97,18 @@ module acq_lane
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (sample_valid) begin
-      in_i <= sample_i;
-      in_q <= sample_q;
-    end
+  logic sample_clk;
+
+  acq_clock_gate u_sample_gate (
+    .clk       (lane_clk),
+    .enable    (sample_valid),
+    .scan_en   (scan_en),
+    .clk_gated (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    in_i <= sample_i;
+    in_q <= sample_q;
   end
 
   // --------------------------------------------------------------------------
@@ -124,11 +131,20 @@ module acq_lane
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  logic gain_clk;
+
+  acq_clock_gate u_gain_gate (
+    .clk       (lane_clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .clk_gated (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_kp_shift <= '0;
       loop_ki_shift <= '0;
-    end else if (start) begin
+    end else begin
       loop_kp_shift <= (kp_shift > 4'(rate_octave)) ? kp_shift - 4'(rate_octave) : 4'd0;
       loop_ki_shift <= (ki_shift > 4'(rate_octave)) ? ki_shift - 4'(rate_octave) : 4'd0;
     end
@@ -236,6 +252,7 @@ module acq_lane
   acq_lane_score u_score (
     .clk           (lane_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .restart       (restart),
     .interp_valid  (interp_valid),
     .interp_i      (interp_i),

@@ -7,6 +7,7 @@ module acq_lane_score
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    restart,
 
   input  logic                    interp_valid,
@@ -55,19 +56,35 @@ module acq_lane_score
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (interp_valid) begin
-      mag_sum <= MAG_WIDTH'(magnitude(interp_i)) + MAG_WIDTH'(magnitude(interp_q));
-    end
+  logic magnitude_clk;
+  logic mid_clk;
+  logic metric_clk;
+
+  acq_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (interp_valid),
+    .scan_en   (scan_en),
+    .clk_gated (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    mag_sum <= MAG_WIDTH'(magnitude(interp_i)) + MAG_WIDTH'(magnitude(interp_q));
   end
 
   // The mid sample before each on-time sample is the one subtracted from it
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_mid_gate (
+    .clk       (clk),
+    .enable    (restart | (mag_valid & ~mag_ontime)),
+    .scan_en   (scan_en),
+    .clk_gated (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
     if (!rst_n) begin
       mid_sum <= '0;
     end else if (restart) begin
       mid_sum <= '0;
-    end else if (mag_valid && !mag_ontime) begin
+    end else begin
       mid_sum <= mag_sum;
     end
   end
@@ -82,17 +99,22 @@ module acq_lane_score
   assign metric_max  = {1'b0, {(SCORE_WIDTH-1){1'b1}}};
   assign metric_min  = {1'b1, {(SCORE_WIDTH-1){1'b0}}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_metric_gate (
+    .clk       (clk),
+    .enable    (restart | (mag_valid & mag_ontime & mag_late)),
+    .scan_en   (scan_en),
+    .clk_gated (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
     end else if (restart) begin
       metric <= '0;
-    end else if (mag_valid && mag_ontime && mag_late) begin
-      if (metric_next[SCORE_WIDTH] != metric_next[SCORE_WIDTH-1]) begin
-        metric <= metric_next[SCORE_WIDTH] ? metric_min : metric_max;
-      end else begin
-        metric <= metric_next[SCORE_WIDTH-1:0];
-      end
+    end else if (metric_next[SCORE_WIDTH] != metric_next[SCORE_WIDTH-1]) begin
+      metric <= metric_next[SCORE_WIDTH] ? metric_min : metric_max;
+    end else begin
+      metric <= metric_next[SCORE_WIDTH-1:0];
     end
   end
 
@@ -116,23 +138,47 @@ module acq_lane_score
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (err_valid) begin
-      err_shifted <= err[15:4];
-    end
-    if (shift_valid) begin
-      err_square <= SQUARE_WIDTH'($signed(err_shifted) * $signed(err_shifted));
-    end
+  logic shift_clk;
+  logic square_clk;
+  logic energy_clk;
+
+  acq_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (err_valid),
+    .scan_en   (scan_en),
+    .clk_gated (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    err_shifted <= err[15:4];
+  end
+
+  acq_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (shift_valid),
+    .scan_en   (scan_en),
+    .clk_gated (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    err_square <= SQUARE_WIDTH'($signed(err_shifted) * $signed(err_shifted));
   end
 
   assign energy_next = {1'b0, energy} + (SCORE_WIDTH+1)'(err_square);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acq_clock_gate u_energy_gate (
+    .clk       (clk),
+    .enable    (restart | square_valid),
+    .scan_en   (scan_en),
+    .clk_gated (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
     end else if (restart) begin
       energy <= '0;
-    end else if (square_valid) begin
+    end else begin
       energy <= energy_next[SCORE_WIDTH] ? {SCORE_WIDTH{1'b1}} : energy_next[SCORE_WIDTH-1:0];
     end
   end

@@ -56,23 +56,23 @@ module acq_snapshot
   logic [HALF_WIDTH-1:0]  write_hold;
   logic                   capture_accept;
   logic                   capture_word;
+  logic                   index_enable;
+  logic                   index_clk;
 
   assign capture_accept = cap_valid & ~cap_stop & (capturing | cap_start);
   assign capture_word   = capture_accept & (cap_start ? 1'b0 : write_index[0]);
+  assign index_enable   = (cap_start & ~cap_stop) | capture_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capturing   <= 1'b0;
-      captured    <= 1'b0;
-      write_index <= '0;
+      capturing <= 1'b0;
+      captured  <= 1'b0;
     end else if (cap_stop) begin
       capturing <= 1'b0;
     end else if (cap_start) begin
-      capturing   <= 1'b1;
-      captured    <= 1'b0;
-      write_index <= cap_valid ? INDEX_WIDTH'(1) : '0;
+      capturing <= 1'b1;
+      captured  <= 1'b0;
     end else if (capture_accept) begin
-      write_index <= write_index + 1'b1;
       if (write_index == INDEX_WIDTH'(CAPTURE_SAMPLES - 1)) begin
         capturing <= 1'b0;
         captured  <= 1'b1;
@@ -104,26 +104,26 @@ module acq_snapshot
   logic                   replay_read;
   logic                   replay_even;
   logic                   replay_odd;
+  logic                   word_enable;
+  logic                   word_clk;
 
   assign replay_read = replaying & (replay_tick == 3'd0);
   assign replay_even = replaying & (replay_tick == 3'd3);
   assign replay_odd  = replaying & (replay_tick == 3'd7);
+  assign word_enable = ~replay_stop & (replay_start | replay_odd);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replaying   <= 1'b0;
       replay_tick <= '0;
-      read_word   <= '0;
     end else if (replay_stop) begin
       replaying <= 1'b0;
     end else if (replay_start) begin
       replaying   <= 1'b1;
       replay_tick <= '0;
-      read_word   <= '0;
     end else if (replaying) begin
       replay_tick <= replay_tick + 1'b1;
       if (replay_odd) begin
-        read_word <= read_word + 1'b1;
         if (&read_word) begin
           replaying <= 1'b0;
         end
@@ -167,12 +167,21 @@ module acq_snapshot
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic addr_clk;
+
+  acq_clock_gate u_addr_gate (
+    .clk       (clk),
+    .enable    (capture_word | replay_read | reg_req),
+    .scan_en   (scan_en),
+    .clk_gated (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (capture_word) begin
       macro_addr <= write_index[INDEX_WIDTH-3:1];
     end else if (replay_read) begin
       macro_addr <= read_word[MEM_ADDR_WIDTH-1:0];
-    end else if (reg_req) begin
+    end else begin
       macro_addr <= reg_addr;
     end
   end
@@ -191,6 +200,44 @@ module acq_snapshot
 
   always_ff @(posedge din_clk) begin
     macro_din <= capture_word ? {cap_q, cap_i, write_hold} : reg_wdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write index and read word
+  // --------------------------------------------------------------------------
+
+  acq_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (index_enable),
+    .scan_en   (scan_en),
+    .clk_gated (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+    end else if (cap_start) begin
+      write_index <= cap_valid ? INDEX_WIDTH'(1) : '0;
+    end else begin
+      write_index <= write_index + 1'b1;
+    end
+  end
+
+  acq_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .clk_gated (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else if (replay_start) begin
+      read_word <= '0;
+    end else begin
+      read_word <= read_word + 1'b1;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -123,8 +123,36 @@ module acq_sweep
   end
 
   always_ff @(posedge clk) begin
-    cap_i_q         <= cap_i;
-    cap_q_q         <= cap_q;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+  end
+
+  // These banks load only with their command at the port, because the logic
+  // behind reads them only while that command is in its port register.
+  logic sample_clk;
+  logic config_clk;
+  logic request_clk;
+
+  acq_clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (cap_valid),
+    .scan_en   (scan_en),
+    .clk_gated (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    cap_i_q <= cap_i;
+    cap_q_q <= cap_q;
+  end
+
+  acq_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (cfg_start),
+    .scan_en   (scan_en),
+    .clk_gated (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     cfg_count_q     <= cfg_count;
     cfg_step0_q     <= cfg_step0;
     cfg_step_inc_q  <= cfg_step_inc;
@@ -132,12 +160,20 @@ module acq_sweep
     cfg_set_shift_q <= cfg_set_shift;
     cfg_kp_shift_q  <= cfg_kp_shift;
     cfg_ki_shift_q  <= cfg_ki_shift;
-    reg_write_q     <= reg_write;
-    reg_sel_q       <= reg_sel;
-    reg_addr_q      <= reg_addr;
-    reg_wdata_q     <= reg_wdata;
-    bist_addr_q     <= bist_addr;
-    bist_data_q     <= bist_data;
+  end
+
+  acq_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (reg_req),
+    .scan_en   (scan_en),
+    .clk_gated (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    reg_write_q <= reg_write;
+    reg_sel_q   <= reg_sel;
+    reg_addr_q  <= reg_addr;
+    reg_wdata_q <= reg_wdata;
   end
 
   // --------------------------------------------------------------------------
@@ -412,7 +448,18 @@ module acq_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The selects shift while an access is in flight, and the last one is
+  // read only with its access_read.
+  logic select_clk;
+
+  acq_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (|{access_valid[ACCESS_STAGES-2:0], reg_req_q}),
+    .scan_en   (scan_en),
+    .clk_gated (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     access_sel <= {access_sel[ACCESS_STAGES-2:0], reg_sel_q};
   end
 
@@ -440,33 +487,67 @@ module acq_sweep
   // Output port registers
   // --------------------------------------------------------------------------
 
-  // Seed fields read as zero while no seed is valid, so that every output
-  // is at its idle value after the switched reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_busy   <= 1'b0;
       cfg_done   <= 1'b0;
       cfg_replay <= '0;
       seed_valid <= 1'b0;
-      seed_index <= '0;
-      seed_set   <= '0;
-      seed_step  <= '0;
-      seed_score <= '0;
       reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
       bist_fail  <= '0;
     end else begin
       cfg_busy   <= seq_busy;
       cfg_done   <= seq_done;
       cfg_replay <= seq_replay;
       seed_valid <= seq_seed_valid;
+      reg_ack    <= access_valid[ACCESS_STAGES-1];
+      bist_fail  <= macro_fail;
+    end
+  end
+
+  // Seed fields read as zero while no seed is valid, so that every output
+  // is at its idle value after the switched reset. The sequencer holds its
+  // seed while its seed_valid is high, so the fields load only as that
+  // flag rises or falls.
+  logic seed_clk;
+
+  acq_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (seq_seed_valid ^ seed_valid),
+    .scan_en   (scan_en),
+    .clk_gated (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_index <= '0;
+      seed_set   <= '0;
+      seed_step  <= '0;
+      seed_score <= '0;
+    end else begin
       seed_index <= seq_seed_valid ? seq_seed_index : '0;
       seed_set   <= seq_seed_valid ? seq_seed_set : '0;
       seed_step  <= seq_seed_valid ? seq_seed_step : '0;
       seed_score <= seq_seed_valid ? seq_seed_score : '0;
-      reg_ack    <= access_valid[ACCESS_STAGES-1];
-      reg_rdata  <= access_read[ACCESS_STAGES-1] ? access_data : '0;
-      bist_fail  <= macro_fail;
+    end
+  end
+
+  // Read data is zero outside the cycle of a read's reg_ack, so it loads
+  // with a read and again in the cycle of each reg_ack to clear.
+  logic rdata_clk;
+
+  acq_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (access_read[ACCESS_STAGES-1] | reg_ack),
+    .scan_en   (scan_en),
+    .clk_gated (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= access_read[ACCESS_STAGES-1] ? access_data : '0;
     end
   end
 

@@ -142,11 +142,16 @@ module acq_sweep_seq
   logic                   write_last;
   logic                   lanes_drained;
   logic [RATE_WIDTH-1:0]  step_stride;
+  logic                   replay_end;
+  logic                   pick_enter;
 
   assign hyp_next      = hyp_base + COUNT_WIDTH'(LANES);
   assign write_last    = (write_lane == LANE_BITS'(LANES - 1));
   assign lanes_drained = &(lane_finished | lane_done | ~lane_active);
   assign step_stride   = RATE_WIDTH'(LANES) * step_inc_held;
+
+  assign replay_end = (state == S_WRITE) & write_last;
+  assign pick_enter = replay_end & (hyp_next >= count_held);
 
   // --------------------------------------------------------------------------
   // Best pick pipeline
@@ -188,16 +193,13 @@ module acq_sweep_seq
       state         <= S_IDLE;
       busy          <= 1'b0;
       done          <= 1'b0;
-      replay_count  <= '0;
       replay_start  <= 1'b0;
       replay_stop   <= 1'b0;
       lane_run      <= '0;
       lane_start    <= 1'b0;
       lane_active   <= '0;
       lane_finished <= '0;
-      hyp_base      <= '0;
       write_lane    <= '0;
-      pick_issue    <= '0;
       seed_valid    <= 1'b0;
     end else begin
       replay_start <= 1'b0;
@@ -211,8 +213,6 @@ module acq_sweep_seq
             busy         <= 1'b1;
             done         <= 1'b0;
             seed_valid   <= 1'b0;
-            replay_count <= '0;
-            hyp_base     <= '0;
           end
         end
 
@@ -258,12 +258,9 @@ module acq_sweep_seq
         S_WRITE: begin
           write_lane <= write_lane + 1'b1;
           if (write_last) begin
-            replay_count <= replay_count + 1'b1;
-            hyp_base     <= hyp_next;
             if (hyp_next >= count_held) begin
-              state      <= S_PICK;
-              lane_run   <= '0;
-              pick_issue <= '0;
+              state    <= S_PICK;
+              lane_run <= '0;
             end else begin
               state <= S_SETUP;
             end
@@ -271,9 +268,6 @@ module acq_sweep_seq
         end
 
         S_PICK: begin
-          if (pick_issuing) begin
-            pick_issue <= pick_issue + 1'b1;
-          end
           if (pick_last) begin
             state <= S_SEED;
           end
@@ -305,13 +299,57 @@ module acq_sweep_seq
   end
 
   // --------------------------------------------------------------------------
+  // Replay and read counters
+  // --------------------------------------------------------------------------
+
+  logic count_clk;
+  logic issue_clk;
+
+  acq_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (start_accept | replay_end),
+    .scan_en   (scan_en),
+    .clk_gated (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_count <= '0;
+      hyp_base     <= '0;
+    end else if (start_accept) begin
+      replay_count <= '0;
+      hyp_base     <= '0;
+    end else begin
+      replay_count <= replay_count + 1'b1;
+      hyp_base     <= hyp_next;
+    end
+  end
+
+  acq_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (pick_enter | pick_issuing),
+    .scan_en   (scan_en),
+    .clk_gated (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_issue <= '0;
+    end else if (pick_enter) begin
+      pick_issue <= '0;
+    end else begin
+      pick_issue <= pick_issue + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Lane hypotheses
   // --------------------------------------------------------------------------
 
   logic step_enable;
   logic step_clk;
 
-  assign step_enable = (state == S_INIT) | ((state == S_WRITE) & write_last);
+  assign step_enable = (state == S_INIT) | replay_end;
 
   acq_clock_gate u_step_gate (
     .clk       (clk),
@@ -330,11 +368,18 @@ module acq_sweep_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic set_clk;
+
+  acq_clock_gate u_set_gate (
+    .clk       (clk),
+    .enable    (state == S_SETUP),
+    .scan_en   (scan_en),
+    .clk_gated (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (state == S_SETUP) begin
-        lane_set[lane] <= hyp_set(set0_held, set_shift_held, hyp_base + COUNT_WIDTH'(lane));
-      end
+      lane_set[lane] <= hyp_set(set0_held, set_shift_held, hyp_base + COUNT_WIDTH'(lane));
     end
   end
 
@@ -360,12 +405,21 @@ module acq_sweep_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic addr_clk;
+
+  acq_clock_gate u_addr_gate (
+    .clk       (clk),
+    .enable    (record_write | pick_issuing | reg_req),
+    .scan_en   (scan_en),
+    .clk_gated (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (record_write) begin
       rec_addr <= hyp_base[MEM_ADDR_WIDTH-1:0] + MEM_ADDR_WIDTH'(write_lane);
     end else if (pick_issuing) begin
       rec_addr <= pick_issue[MEM_ADDR_WIDTH-1:0];
-    end else if (reg_req) begin
+    end else begin
       rec_addr <= reg_addr;
     end
   end
@@ -422,32 +476,55 @@ module acq_sweep_seq
     return {top, aligned[REC_WIDTH-2:REC_WIDTH-9]};
   endfunction
 
+  logic log_clk;
+  logic score_clk;
+  logic index_clk;
+
   // Logarithms of M and E
-  always_ff @(posedge clk) begin
-    if (pick_data) begin
-      log_positive <= ~rec_lo_rdata[REC_WIDTH-1] & (|rec_lo_rdata);
-      log_metric   <= log2_approx(rec_lo_rdata);
-      log_energy   <= log2_approx(rec_hi_rdata);
-    end
+  acq_clock_gate u_log_gate (
+    .clk       (clk),
+    .enable    (pick_data),
+    .scan_en   (scan_en),
+    .clk_gated (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log_positive <= ~rec_lo_rdata[REC_WIDTH-1] & (|rec_lo_rdata);
+    log_metric   <= log2_approx(rec_lo_rdata);
+    log_energy   <= log2_approx(rec_hi_rdata);
   end
 
   // Score log2(M * M / E) in 1/256 steps, the floor for M <= 0
-  always_ff @(posedge clk) begin
-    if (pick_logged) begin
-      if (log_positive) begin
-        pick_score <= $signed({2'b00, log_metric, 1'b0}) - $signed({3'b000, log_energy});
-      end else begin
-        pick_score <= PICK_FLOOR;
-      end
+  acq_clock_gate u_score_gate (
+    .clk       (clk),
+    .enable    (pick_logged),
+    .scan_en   (scan_en),
+    .clk_gated (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
+    if (log_positive) begin
+      pick_score <= $signed({2'b00, log_metric, 1'b0}) - $signed({3'b000, log_energy});
+    end else begin
+      pick_score <= PICK_FLOOR;
     end
   end
 
-  // Index and rate word follow the scored records in order
-  always_ff @(posedge clk) begin
+  // Index and rate word follow the scored records in order. They are read
+  // only with pick_scored, so they take their start values once, as the
+  // sweep starts, in place of every cycle outside the pick.
+  acq_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    ((state == S_INIT) | pick_scored),
+    .scan_en   (scan_en),
+    .clk_gated (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (state != S_PICK) begin
       pick_index <= '0;
       pick_step  <= step0_held;
-    end else if (pick_scored) begin
+    end else begin
       pick_index <= pick_index + 1'b1;
       pick_step  <= pick_step + step_inc_held;
     end
@@ -483,11 +560,18 @@ module acq_sweep_seq
   // Seed
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (state == S_SEED) begin
-      seed_set   <= hyp_set(set0_held, set_shift_held, COUNT_WIDTH'(seed_index));
-      seed_score <= {{(SCORE_WIDTH-PICK_WIDTH){best_score[PICK_WIDTH-1]}}, best_score};
-    end
+  logic seed_clk;
+
+  acq_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (state == S_SEED),
+    .scan_en   (scan_en),
+    .clk_gated (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_set   <= hyp_set(set0_held, set_shift_held, COUNT_WIDTH'(seed_index));
+    seed_score <= {{(SCORE_WIDTH-PICK_WIDTH){best_score[PICK_WIDTH-1]}}, best_score};
   end
 
 endmodule
