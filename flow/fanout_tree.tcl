@@ -166,7 +166,7 @@ proc build_group {net loads name} {
         foreach group [split_by_position $loads $tree_fanout] {
             lassign [centre_of $group] x y
             set buffer [make_cell $cell ${name}_l${level}_$count $x $y]
-            drive_loads [output_iterm $buffer] $group ${name}_l${level}_$count
+            drive_loads [output_iterm $buffer] $group ${name}_net_l${level}_$count
             lappend next [list [input_iterm $buffer] $x $y]
             incr count
         }
@@ -178,7 +178,7 @@ proc build_group {net loads name} {
     # levels below, so that no repair buffers the long wire.
     lassign [driver_xy $net [centre_of $loads]] x y
     set root [make_cell $tree_root_cell ${name}_root $x $y]
-    drive_loads [output_iterm $root] $loads ${name}_root
+    drive_loads [output_iterm $root] $loads ${name}_net_root
     [input_iterm $root] connect $net
     puts [format "Tree %-24s %4d buffers in %d levels" $name [expr {$count + 1}] [expr {$level + 1}]]
     return [expr {$level + 1}]
