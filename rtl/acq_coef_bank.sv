@@ -92,15 +92,16 @@ module acq_coef_bank
   assign op_blocked = interp_read & (interp_bank == op_bank);
   assign op_issue   = (load_state == LOAD_ISSUE) & ~op_blocked;
 
+  logic load_take;
+
+  assign load_take = (load_state == LOAD_IDLE) & load_req;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_state <= LOAD_IDLE;
       load_ack   <= 1'b0;
       load_error <= 1'b0;
       read_wait  <= '0;
-      op_write   <= 1'b0;
-      op_bank    <= 1'b0;
-      op_addr    <= '0;
     end else begin
       load_ack   <= 1'b0;
       load_error <= 1'b0;
@@ -112,9 +113,6 @@ module acq_coef_bank
               load_error <= 1'b1;
             end else begin
               load_state <= LOAD_ISSUE;
-              op_write   <= load_write;
-              op_bank    <= load_bank;
-              op_addr    <= load_addr;
             end
           end
         end
@@ -142,10 +140,38 @@ module acq_coef_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_state == LOAD_IDLE && load_req) begin
-      op_wdata <= load_wdata;
+  // Operation and write data
+  logic op_clk;
+  logic wdata_clk;
+
+  acq_clock_gate u_op_gate (
+    .clk       (clk),
+    .enable    (load_take & ~refused),
+    .scan_en   (scan_en),
+    .clk_gated (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_write <= 1'b0;
+      op_bank  <= 1'b0;
+      op_addr  <= '0;
+    end else begin
+      op_write <= load_write;
+      op_bank  <= load_bank;
+      op_addr  <= load_addr;
     end
+  end
+
+  acq_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (load_take),
+    .scan_en   (scan_en),
+    .clk_gated (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    op_wdata <= load_wdata;
   end
 
   // --------------------------------------------------------------------------
@@ -210,10 +236,17 @@ module acq_coef_bank
 
   assign coef_rdata = interp_bank_delay[1] ? rdata[1] : rdata[0];
 
-  always_ff @(posedge clk) begin
-    if (load_state == LOAD_READ && read_wait == 2'd0) begin
-      load_rdata <= rdata[op_bank];
-    end
+  logic load_rdata_clk;
+
+  acq_clock_gate u_load_rdata_gate (
+    .clk       (clk),
+    .enable    ((load_state == LOAD_READ) & (read_wait == 2'd0)),
+    .scan_en   (scan_en),
+    .clk_gated (load_rdata_clk)
+  );
+
+  always_ff @(posedge load_rdata_clk) begin
+    load_rdata <= rdata[op_bank];
   end
 
 endmodule

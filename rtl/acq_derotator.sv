@@ -5,6 +5,7 @@
 module acq_derotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic        in_valid,
@@ -91,17 +92,30 @@ module acq_derotator (
   logic signed [15:0] sine_value;
   logic signed [15:0] cosine_value;
 
+  logic phase_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase         <= '0;
       lookup_cosine <= 1'b0;
     end else begin
       lookup_cosine <= ~lookup_cosine;
-      if (restart) begin
-        phase <= '0;
-      end else if (in_valid) begin
-        phase <= phase + freq;
-      end
+    end
+  end
+
+  acq_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (restart | in_valid),
+    .scan_en   (scan_en),
+    .clk_gated (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (restart) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + freq;
     end
   end
 
@@ -111,12 +125,29 @@ module acq_derotator (
   assign lookup_index = phase[23:14] + (lookup_cosine ? 10'd256 : 10'd0);
   assign lookup_value = sine(lookup_index);
 
-  always_ff @(posedge clk) begin
-    if (lookup_cosine) begin
-      cosine_value <= lookup_value;
-    end else begin
-      sine_value <= lookup_value;
-    end
+  logic cosine_clk;
+  logic sine_clk;
+
+  acq_clock_gate u_cosine_gate (
+    .clk       (clk),
+    .enable    (lookup_cosine),
+    .scan_en   (scan_en),
+    .clk_gated (cosine_clk)
+  );
+
+  always_ff @(posedge cosine_clk) begin
+    cosine_value <= lookup_value;
+  end
+
+  acq_clock_gate u_sine_gate (
+    .clk       (clk),
+    .enable    (~lookup_cosine),
+    .scan_en   (scan_en),
+    .clk_gated (sine_clk)
+  );
+
+  always_ff @(posedge sine_clk) begin
+    sine_value <= lookup_value;
   end
 
   // --------------------------------------------------------------------------
@@ -155,19 +186,47 @@ module acq_derotator (
 
   always_ff @(posedge clk) begin
     stage_ontime <= {stage_ontime[1:0], in_ontime};
-    if (in_valid) begin
-      held_i <= in_i;
-      held_q <= in_q;
-    end
-    product_a <= operand_a * cosine_value;
-    product_b <= operand_b * sine_value;
-    if (stage_valid[0]) begin
-      held_out_i <= rounded;
-    end
-    if (stage_valid[1]) begin
-      out_i <= held_out_i;
-      out_q <= rounded;
-    end
+    product_a    <= operand_a * cosine_value;
+    product_b    <= operand_b * sine_value;
+  end
+
+  logic held_clk;
+  logic held_out_clk;
+  logic out_clk;
+
+  acq_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .clk_gated (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_i <= in_i;
+    held_q <= in_q;
+  end
+
+  acq_clock_gate u_held_out_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0]),
+    .scan_en   (scan_en),
+    .clk_gated (held_out_clk)
+  );
+
+  always_ff @(posedge held_out_clk) begin
+    held_out_i <= rounded;
+  end
+
+  acq_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .clk_gated (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_i <= held_out_i;
+    out_q <= rounded;
   end
 
   assign out_valid  = stage_valid[2];

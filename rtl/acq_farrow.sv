@@ -207,15 +207,31 @@ module acq_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mu_valid) begin
-      horner_mu     <= mu;
-      weight_ontime <= mu_ontime;
-    end
-    if (horner_busy) begin
-      for (int tap = 0; tap < 4; tap++) begin
-        tap_weight[tap] <= horner_step(horner_value[tap], horner_frac, horner_addend[tap]);
-      end
+  logic operand_clk;
+  logic weight_clk;
+
+  acq_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (mu_valid),
+    .scan_en   (scan_en),
+    .clk_gated (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    horner_mu     <= mu;
+    weight_ontime <= mu_ontime;
+  end
+
+  acq_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (horner_busy),
+    .scan_en   (scan_en),
+    .clk_gated (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_weight[tap] <= horner_step(horner_value[tap], horner_frac, horner_addend[tap]);
     end
   end
 
@@ -274,12 +290,32 @@ module acq_farrow (
       product[tap] <= operand[tap] * tap_weight[tap];
     end
     total <= 30'(product[0]) + 30'(product[1]) + 30'(product[2]) + 30'(product[3]);
-    if (stage_valid[1]) begin
-      out_i <= rounded;
-    end
-    if (stage_valid[2]) begin
-      out_q <= rounded;
-    end
+  end
+
+  // Output registers
+  logic out_i_clk;
+  logic out_q_clk;
+
+  acq_clock_gate u_out_i_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .clk_gated (out_i_clk)
+  );
+
+  always_ff @(posedge out_i_clk) begin
+    out_i <= rounded;
+  end
+
+  acq_clock_gate u_out_q_gate (
+    .clk       (clk),
+    .enable    (stage_valid[2]),
+    .scan_en   (scan_en),
+    .clk_gated (out_q_clk)
+  );
+
+  always_ff @(posedge out_q_clk) begin
+    out_q <= rounded;
   end
 
   assign out_valid  = stage_valid[3];

@@ -5,6 +5,7 @@
 module acq_fll (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        enable,
   input  logic [3:0]  kp_shift,
@@ -42,27 +43,41 @@ module acq_fll (
   logic signed [11:0] older_q;
   logic        [2:0]  stage_valid;
 
+  logic history_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_i  <= '0;
-      previous_q  <= '0;
-      older_i     <= '0;
-      older_q     <= '0;
       stage_valid <= '0;
     end else if (restart) begin
-      previous_i  <= '0;
-      previous_q  <= '0;
-      older_i     <= '0;
-      older_q     <= '0;
       stage_valid <= '0;
     end else begin
-      if (in_valid && in_ontime) begin
-        previous_i <= in_i;
-        previous_q <= in_q;
-        older_i    <= previous_i;
-        older_q    <= previous_q;
-      end
       stage_valid <= {stage_valid[1:0], in_valid & in_ontime};
+    end
+  end
+
+  acq_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (restart | (in_valid & in_ontime)),
+    .scan_en   (scan_en),
+    .clk_gated (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_i <= '0;
+      previous_q <= '0;
+      older_i    <= '0;
+      older_q    <= '0;
+    end else if (restart) begin
+      previous_i <= '0;
+      previous_q <= '0;
+      older_i    <= '0;
+      older_q    <= '0;
+    end else begin
+      previous_i <= in_i;
+      previous_q <= in_q;
+      older_i    <= previous_i;
+      older_q    <= previous_q;
     end
   end
 
@@ -104,12 +119,31 @@ module acq_fll (
   always_ff @(posedge clk) begin
     product_a <= current_a * past_a;
     product_b <= current_b * past_b;
-    if (stage_valid[0]) begin
-      real_part <= 25'(product_a) + 25'(product_b);
-    end
-    if (stage_valid[1]) begin
-      detector <= folded;
-    end
+  end
+
+  logic real_clk;
+  logic detector_clk;
+
+  acq_clock_gate u_real_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0]),
+    .scan_en   (scan_en),
+    .clk_gated (real_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    real_part <= 25'(product_a) + 25'(product_b);
+  end
+
+  acq_clock_gate u_detector_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .clk_gated (detector_clk)
+  );
+
+  always_ff @(posedge detector_clk) begin
+    detector <= folded;
   end
 
   // --------------------------------------------------------------------------
@@ -125,7 +159,17 @@ module acq_fll (
   assign proportional = detector >>> kp_shift;
   assign rate_next    = sat24(27'(rate) + 27'(increment));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic filter_clk;
+
+  acq_clock_gate u_filter_gate (
+    .clk       (clk),
+    .enable    (freq_load | restart | (enable & stage_valid[2])),
+    .scan_en   (scan_en),
+    .clk_gated (filter_clk)
+  );
+
+  // The gate also opens on a restart, which clears the rate alone.
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq <= '0;
       rate <= '0;
@@ -134,7 +178,7 @@ module acq_fll (
       rate <= '0;
     end else if (restart) begin
       rate <= '0;
-    end else if (enable && stage_valid[2]) begin
+    end else begin
       rate <= rate_next;
       freq <= sat24(27'($signed(freq)) + 27'(proportional) + 27'(rate_next));
     end

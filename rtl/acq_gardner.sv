@@ -5,6 +5,7 @@
 module acq_gardner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic        in_valid,
@@ -25,25 +26,46 @@ module acq_gardner (
   logic signed [11:0] previous_i;
   logic signed [11:0] previous_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mid_clk;
+  logic previous_clk;
+
+  acq_clock_gate u_mid_gate (
+    .clk       (clk),
+    .enable    (restart | (in_valid & ~in_ontime)),
+    .scan_en   (scan_en),
+    .clk_gated (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mid_i      <= '0;
-      mid_q      <= '0;
+      mid_i <= '0;
+      mid_q <= '0;
+    end else if (restart) begin
+      mid_i <= '0;
+      mid_q <= '0;
+    end else begin
+      mid_i <= in_i;
+      mid_q <= in_q;
+    end
+  end
+
+  acq_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (restart | (in_valid & in_ontime)),
+    .scan_en   (scan_en),
+    .clk_gated (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_i <= '0;
       previous_q <= '0;
     end else if (restart) begin
-      mid_i      <= '0;
-      mid_q      <= '0;
       previous_i <= '0;
       previous_q <= '0;
-    end else if (in_valid) begin
-      if (in_ontime) begin
-        previous_i <= in_i;
-        previous_q <= in_q;
-      end else begin
-        mid_i <= in_i;
-        mid_q <= in_q;
-      end
+    end else begin
+      previous_i <= in_i;
+      previous_q <= in_q;
     end
   end
 

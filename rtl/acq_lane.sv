@@ -173,6 +173,7 @@ module acq_lane
   acq_timing_nco u_nco (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .restart    (restart),
     .in_valid   (in_valid),
     .step       (step),
@@ -209,6 +210,7 @@ module acq_lane
   acq_gardner u_gardner (
     .clk       (lane_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .restart   (restart),
     .in_valid  (interp_valid),
     .in_i      (interp_i),
@@ -221,6 +223,7 @@ module acq_lane
   acq_loop_filter u_loop_filter (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .restart    (restart),
     .enable     (1'b1),
     .kp_shift   (loop_kp_shift),

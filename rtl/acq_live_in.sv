@@ -7,6 +7,7 @@ module acq_live_in
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [11:0] in_i,
@@ -76,6 +77,7 @@ module acq_live_in
   // --------------------------------------------------------------------------
 
   logic [11:0] captured;
+  logic        count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +85,6 @@ module acq_live_in
       cap_done  <= 1'b0;
       cap_start <= 1'b0;
       cap_valid <= 1'b0;
-      captured  <= '0;
     end else begin
       cap_start <= cap_request & ~cap_abort;
       cap_done  <= 1'b0;
@@ -92,14 +93,29 @@ module acq_live_in
         cap_busy <= 1'b0;
       end else if (cap_request) begin
         cap_busy <= 1'b1;
-        captured <= '0;
       end else if (cap_busy && accept) begin
-        captured <= captured + 12'd1;
         if (captured == 12'(CAPTURE_SAMPLES - 1)) begin
           cap_busy <= 1'b0;
           cap_done <= 1'b1;
         end
       end
+    end
+  end
+
+  acq_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (~cap_abort & (cap_request | (cap_busy & accept))),
+    .scan_en   (scan_en),
+    .clk_gated (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else if (cap_request) begin
+      captured <= '0;
+    end else begin
+      captured <= captured + 12'd1;
     end
   end
 

@@ -7,6 +7,7 @@ module acq_live_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic        in_valid,
@@ -107,54 +108,105 @@ module acq_live_out
   assign lock_floor = 17'($signed(lock_threshold)) - $signed({9'd0, lock_hysteresis});
   assign lock_level = live_lock ? lock_floor : 17'($signed(lock_threshold));
 
+  logic block_end;
+
+  assign block_end = symbol_valid & (symbol_count == (13'd1 << window) - 13'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mid_level     <= '0;
       symbol_metric <= '0;
       symbol_valid  <= 1'b0;
-      metric_sum    <= '0;
-      symbol_count  <= '0;
       block_done    <= 1'b0;
-      block_sum     <= '0;
-      lock_metric   <= '0;
       live_lock     <= 1'b0;
     end else if (restart) begin
-      mid_level    <= '0;
       symbol_valid <= 1'b0;
-      metric_sum   <= '0;
-      symbol_count <= '0;
       block_done   <= 1'b0;
       live_lock    <= 1'b0;
     end else begin
-      if (in_valid && !in_ontime) begin
-        mid_level <= level;
-      end
       symbol_valid  <= in_valid & in_ontime;
       symbol_metric <= $signed({1'b0, level}) - $signed({1'b0, mid_level});
-
-      block_done <= 1'b0;
-      if (symbol_valid) begin
-        if (symbol_count == (13'd1 << window) - 13'd1) begin
-          block_sum    <= metric_sum_next;
-          block_done   <= 1'b1;
-          metric_sum   <= '0;
-          symbol_count <= '0;
-        end else begin
-          metric_sum   <= metric_sum_next;
-          symbol_count <= symbol_count + 13'd1;
-        end
-      end
-
+      block_done    <= block_end;
       if (block_done) begin
-        if (block_mean > 27'sd32767) begin
-          lock_metric <= 16'h7fff;
-        end else if (block_mean < -27'sd32768) begin
-          lock_metric <= 16'h8000;
-        end else begin
-          lock_metric <= block_mean[15:0];
-        end
         live_lock <= (block_mean >= 27'(lock_level));
       end
+    end
+  end
+
+  logic mid_clk;
+  logic sum_clk;
+  logic block_clk;
+  logic metric_clk;
+
+  acq_clock_gate u_mid_gate (
+    .clk       (clk),
+    .enable    (restart | (in_valid & ~in_ontime)),
+    .scan_en   (scan_en),
+    .clk_gated (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_level <= '0;
+    end else if (restart) begin
+      mid_level <= '0;
+    end else begin
+      mid_level <= level;
+    end
+  end
+
+  // Symbol sum and count
+  acq_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (restart | symbol_valid),
+    .scan_en   (scan_en),
+    .clk_gated (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_sum   <= '0;
+      symbol_count <= '0;
+    end else if (restart || block_end) begin
+      metric_sum   <= '0;
+      symbol_count <= '0;
+    end else begin
+      metric_sum   <= metric_sum_next;
+      symbol_count <= symbol_count + 13'd1;
+    end
+  end
+
+  // Block sum and lock metric
+  acq_clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (~restart & block_end),
+    .scan_en   (scan_en),
+    .clk_gated (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_sum <= '0;
+    end else begin
+      block_sum <= metric_sum_next;
+    end
+  end
+
+  acq_clock_gate u_metric_gate (
+    .clk       (clk),
+    .enable    (~restart & block_done),
+    .scan_en   (scan_en),
+    .clk_gated (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_metric <= '0;
+    end else if (block_mean > 27'sd32767) begin
+      lock_metric <= 16'h7fff;
+    end else if (block_mean < -27'sd32768) begin
+      lock_metric <= 16'h8000;
+    end else begin
+      lock_metric <= block_mean[15:0];
     end
   end
 
@@ -174,20 +226,19 @@ module acq_live_out
   // While the live path is stopped no strobe comes, so the seed loads at once.
   assign seed_apply = seed_pending & (restart | (out_valid & out_strobe));
 
+  // The rate word stays on the free clock. Its reset value is not zero, and
+  // a simulation that starts with the reset already low applies it only at
+  // a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_step        <= STEP_ONE;
       live_set         <= '0;
       seed_pending     <= 1'b0;
-      pending_step     <= STEP_ONE;
-      pending_set      <= '0;
       integrator_clear <= 1'b0;
     end else begin
       integrator_clear <= seed_apply;
       if (seed_load) begin
         seed_pending <= 1'b1;
-        pending_step <= seeded_step;
-        pending_set  <= seed_set;
       end else if (seed_apply) begin
         seed_pending <= 1'b0;
       end
@@ -203,6 +254,25 @@ module acq_live_out
           live_set <= set_wdata;
         end
       end
+    end
+  end
+
+  logic pending_clk;
+
+  acq_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (seed_load),
+    .scan_en   (scan_en),
+    .clk_gated (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_step <= STEP_ONE;
+      pending_set  <= '0;
+    end else begin
+      pending_step <= seeded_step;
+      pending_set  <= seed_set;
     end
   end
 

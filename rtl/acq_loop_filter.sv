@@ -5,6 +5,7 @@
 module acq_loop_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        enable,
   input  logic [3:0]  kp_shift,
@@ -41,21 +42,36 @@ module acq_loop_filter (
   assign proportional = 32'(scaled >>> kp_shift);
   assign increment    = 32'(scaled >>> ki_shift);
 
+  logic integrator_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator <= '0;
       held_valid <= 1'b0;
       corr_valid <= 1'b0;
     end else if (restart || !enable) begin
-      integrator <= '0;
       held_valid <= 1'b0;
       corr_valid <= 1'b0;
     end else begin
-      if (err_valid) begin
-        integrator <= sat32(33'($signed(integrator)) + 33'(increment));
-      end
       held_valid <= err_valid;
       corr_valid <= held_valid;
+    end
+  end
+
+  // A stopped loop clears the integrator in every cycle.
+  acq_clock_gate u_integrator_gate (
+    .clk       (clk),
+    .enable    (restart | ~enable | err_valid),
+    .scan_en   (scan_en),
+    .clk_gated (integrator_clk)
+  );
+
+  always_ff @(posedge integrator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+    end else if (restart || !enable) begin
+      integrator <= '0;
+    end else begin
+      integrator <= sat32(33'($signed(integrator)) + 33'(increment));
     end
   end
 

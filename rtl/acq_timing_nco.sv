@@ -5,6 +5,7 @@
 module acq_timing_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic        in_valid,
@@ -48,22 +49,14 @@ module acq_timing_nco (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= START_PHASE;
       due         <= 1'b0;
       ontime_next <= 1'b1;
       mu_valid    <= 1'b0;
-      mu          <= '0;
-      mu_ontime   <= 1'b0;
     end else if (restart) begin
-      phase       <= START_PHASE;
       due         <= 1'b0;
       ontime_next <= 1'b1;
       mu_valid    <= 1'b0;
     end else begin
-      if (in_valid || corr_valid) begin
-        phase <= phase_next;
-      end
-
       mu_valid <= in_valid & phase_next[33];
 
       if (in_valid) begin
@@ -72,11 +65,48 @@ module acq_timing_nco (
           ontime_next <= ~ontime_next;
         end
       end
+    end
+  end
 
-      if (in_valid && phase_next[33]) begin
-        mu        <= phase_next[23:8];
-        mu_ontime <= due ? ~ontime_next : ontime_next;
-      end
+  logic phase_clk;
+
+  acq_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (restart | in_valid | corr_valid),
+    .scan_en   (scan_en),
+    .clk_gated (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= START_PHASE;
+    end else if (restart) begin
+      phase <= START_PHASE;
+    end else begin
+      phase <= phase_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fractional interval
+  // --------------------------------------------------------------------------
+
+  logic mu_clk;
+
+  acq_clock_gate u_mu_gate (
+    .clk       (clk),
+    .enable    (~restart & in_valid & phase_next[33]),
+    .scan_en   (scan_en),
+    .clk_gated (mu_clk)
+  );
+
+  always_ff @(posedge mu_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu        <= '0;
+      mu_ontime <= 1'b0;
+    end else begin
+      mu        <= phase_next[23:8];
+      mu_ontime <= due ? ~ontime_next : ontime_next;
     end
   end
 

@@ -303,6 +303,7 @@ module hilsar_acq
   acq_live_in u_live_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (test_scan_en),
     .in_valid     (in_valid),
     .in_i         (in_i),
     .in_q         (in_q),
@@ -384,6 +385,7 @@ module hilsar_acq
   acq_timing_nco u_timing_nco (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (test_scan_en),
     .restart    (live_restart),
     .in_valid   (sample_valid),
     .step       (live_step),
@@ -432,6 +434,7 @@ module hilsar_acq
   acq_derotator u_derotator (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (test_scan_en),
     .restart    (live_restart),
     .in_valid   (interp_valid),
     .in_i       (interp_i),
@@ -447,6 +450,7 @@ module hilsar_acq
   acq_fll u_fll (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (test_scan_en),
     .restart   (live_restart),
     .enable    (fll_en),
     .kp_shift  (fll_shift),
@@ -463,6 +467,7 @@ module hilsar_acq
   acq_gardner u_gardner (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (test_scan_en),
     .restart   (live_restart),
     .in_valid  (derot_valid),
     .in_i      (derot_i),
@@ -475,6 +480,7 @@ module hilsar_acq
   acq_loop_filter u_loop_filter (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (test_scan_en),
     .restart    (live_restart | integrator_clear),
     .enable     (loop_en),
     .kp_shift   (kp_shift),
@@ -489,6 +495,7 @@ module hilsar_acq
   acq_live_out u_live_out (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (test_scan_en),
     .restart          (live_restart),
     .in_valid         (derot_valid),
     .in_i             (derot_i),
