@@ -94,3 +94,15 @@ max    = 28.70
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.420
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Read registers of the wrappers judged through BIST compares without
+# bist_men, and a sweep whose hypothesis sets all saturate at 63
+[[extra_bench]]
+top      = "tb_acq_sweep_extra"
+files    = ["tests/extra/tb_acq_sweep_extra.sv"]
+inc      = ["tb"]
+plusargs = ["+test=read_register", "+test=set_limit"]
