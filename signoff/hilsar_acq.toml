@@ -205,3 +205,15 @@ reason = "the registers are 32 bits wide and apb_paddr is a byte address, so its
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the slave starts a transfer on the registered PSEL and holds PREADY low until the core answers, so the access phase needs no PENABLE"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Read data of refused transfers, and SRAM reads cut by a BIST start from
+# the pin
+[[extra_bench]]
+top      = "tb_hilsar_acq_extra"
+files    = ["tests/extra/tb_hilsar_acq_extra.sv"]
+inc      = ["tb"]
+plusargs = ["+test=refused_read", "+test=bist_cut"]
