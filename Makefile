@@ -63,7 +63,7 @@ STA_SESSION := openroad -no_init -no_splash -threads 4 -exit
 #   make hilsar_acq-place PARTITION_VIEWS=build/acq_sweep/2_floorplan.odb
 PARTITION_VIEWS ?= $(BUILD)/acq_sweep/views/acq_sweep.lef
 partition_views  = $(if $(filter hilsar_acq,$(1)),$(PARTITION_VIEWS))
-partition_libs   = $(if $(filter hilsar_acq,$(1)),$(foreach corner,fast typ slow,$(BUILD)/acq_sweep/views/acq_sweep_$(corner).lib))
+partition_libs   = $(if $(filter hilsar_acq,$(1)),$(foreach corner,fast typ slow,$(BUILD)/acq_sweep/views/acq_sweep_$(corner).lib $(BUILD)/acq_sweep/views/acq_sweep_$(corner).clock))
 
 # ----------------------------------------------------------------------------
 # Stages of one level

@@ -403,28 +403,49 @@ proc sram_hold_misses {} {
     return $misses
 }
 
+# Endpoints under their own hold margin, by the name of their delay cells:
+# the SRAM inputs, and the port registers that a level finds with
+# port_hold_misses
+proc hold_margin_misses {} {
+    set misses [dict create sram_hold [sram_hold_misses] port_hold {}]
+    if {[llength [info procs ::port_hold_misses]]} {
+        dict set misses port_hold [port_hold_misses]
+    }
+    return $misses
+}
+
+proc hold_margin_count {} {
+    set count 0
+    dict for {name pins} [hold_margin_misses] {
+        incr count [llength $pins]
+    }
+    return $count
+}
+
 # Hold is repaired everywhere with a small margin. Only the SRAM inputs need
 # 0.1 ns, because the macros' hold at sign-off reads worse than here, so
-# they get delay cells of their own until they have it.
+# they get delay cells of their own until they have it, and so do the port
+# registers that a level names.
 proc repair_hold {parasitics} {
     global hold_margin sram_hold_cell
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
     set added 0
     for {set round 0} {$round < 4} {incr round} {
-        set misses [sram_hold_misses]
-        if {![llength $misses]} {
+        if {![hold_margin_count]} {
             break
         }
-        foreach pin $misses {
-            insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold_net
-            incr added
+        dict for {name pins} [hold_margin_misses] {
+            foreach pin $pins {
+                insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+                incr added
+            }
         }
         if {$parasitics ne "extracted"} {
             estimate_parasitics $parasitics
         }
     }
-    puts "SRAM hold: $added delay cells, [llength [sram_hold_misses]] inputs short"
+    puts "SRAM and port hold: $added delay cells, [hold_margin_count] inputs short"
 }
 
 # ----------------------------------------------------------------------------

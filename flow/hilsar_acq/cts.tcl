@@ -135,10 +135,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The partition's registers lie its insertion delay behind its clock pin,
-# and they must meet the top's mean arrival. The delay comes from the
-# partition's slow timing view once it exists, and until then from its own
-# tree run (flow/hilsar_acq/partition_clock.tcl). With the view, the tree
-# builder balances the pin itself, and the branch below is only checked.
+# and they must meet the top's mean arrival. The mean delay comes from the
+# session of the partition's slow timing view once it exists, and until
+# then from its own tree run (flow/hilsar_acq/partition_clock.tcl). With the
+# view, the tree builder balances the pin itself, and the branch below is
+# only checked.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition} {
         set sweep $inst
@@ -146,39 +147,9 @@ foreach inst [$block getInsts] {
 }
 set sweep_pin [$sweep findITerm clk]
 
-set partition_view $build_dir/$partition/views/${partition}_slow.lib
-if {[file exists $partition_view]} {
-    set insertion_source $partition_view
-    set channel [open $partition_view]
-    set text [read $channel]
-    close $channel
-    set start [string first max_clock_tree_path $text]
-    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> insertion]} {
-        error "No max_clock_tree_path in $partition_view"
-    }
-} else {
-    set insertion_source $build_dir/$level/partition_clock.txt
-    set channel [open $insertion_source]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^slow\s+([0-9.]+)} $text -> insertion]} {
-        error "No slow insertion delay in $insertion_source"
-    }
-}
-puts [format "Partition: insertion delay %.3f ns at the slow corner, from %s" $insertion $insertion_source]
+set insertion [partition_insertion]
 
-proc partition_mismatch {} {
-    global sweep insertion
-    set top_mean [mean_clock_arrival clk slow]
-    set sweep_registers [expr {[pin_arrival [$sweep getName]/clk] + $insertion}]
-    set mismatch [expr {$sweep_registers - $top_mean}]
-    puts [format "Balance: top mean %.3f ns, partition registers %.3f ns, mismatch %+.3f ns" \
-        $top_mean $sweep_registers $mismatch]
-    return $mismatch
-}
-
-set balance_limit 0.15
-set mismatch [partition_mismatch]
+set mismatch [partition_mismatch $sweep $insertion]
 
 # Otherwise the switched clock gate is fed straight from the clock port and
 # placed at the partition's pin, and delay cells go between the port and
@@ -254,7 +225,7 @@ if {abs($mismatch) > $balance_limit} {
 
     set delay_cell  sg13g2_dlygate4sd3_1
     set delay_cells 0
-    set mismatch    [partition_mismatch]
+    set mismatch    [partition_mismatch $sweep $insertion]
     while {$delay_cells < 16} {
         if {$mismatch > 0} {
             set loads {}
@@ -273,7 +244,7 @@ if {abs($mismatch) > $balance_limit} {
             -buffer_name clock_delay_$delay_cells -net_name clock_delay_$delay_cells]
         estimate_parasitics -placement
         set previous $mismatch
-        set mismatch [partition_mismatch]
+        set mismatch [partition_mismatch $sweep $insertion]
 
         # A cell that overshoots further than the mismatch it met is taken
         # out again, and its loads go back to its input.
@@ -290,7 +261,7 @@ if {abs($mismatch) > $balance_limit} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output_net
             estimate_parasitics -placement
-            set mismatch [partition_mismatch]
+            set mismatch [partition_mismatch $sweep $insertion]
             break
         }
         if {abs($mismatch) <= $balance_limit} {

@@ -32,16 +32,46 @@ proc extract_and_time {label} {
 lassign [extract_and_time routed] setup hold
 
 # ----------------------------------------------------------------------------
+# Switched clock branch
+# ----------------------------------------------------------------------------
+
+# The routed tree of the top comes out later than its estimate at the tree
+# stage, while the partition's registers keep their place behind its pin.
+# The flat port budgets count from the mean arrival of both levels, so a
+# top that runs late takes hold from every input port. Delay cells ahead of
+# the switched clock gate then bring the partition back within the limit.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set sweep $inst
+    }
+}
+set insertion [partition_insertion]
+set mismatch  [partition_mismatch $sweep $insertion]
+set branch_late [expr {$mismatch < -$balance_limit}]
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
 # Only a failing design is touched: fill comes out, repairs are placed and
 # routed incrementally, and fill goes back.
-set sram_misses [llength [sram_hold_misses]]
-puts "ECO: $sram_misses SRAM inputs under their hold margin"
-if {$setup < 0.0 || $hold < 0.0 || $sram_misses > 0} {
+set sram_misses [hold_margin_count]
+puts "ECO: $sram_misses SRAM and port register inputs under their hold margin"
+if {$setup < 0.0 || $hold < 0.0 || $sram_misses > 0 || $branch_late} {
     remove_fillers
     global_route -start_incremental
+    set delay_cells 0
+    while {$branch_late && $delay_cells < 4} {
+        set gate [partition_clock_gate $sweep]
+        set box [$gate getBBox]
+        set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 5.0}]]
+        incr delay_cells
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [$gate getName]/CLK] \
+            -location $location -buffer_name switched_clock_delay_$delay_cells \
+            -net_name switched_clock_delay_$delay_cells
+        set mismatch [partition_mismatch $sweep $insertion]
+        set branch_late [expr {$mismatch < -$balance_limit}]
+    }
     repair_setup
     repair_hold extracted
     detailed_placement
@@ -54,6 +84,7 @@ if {$setup < 0.0 || $hold < 0.0 || $sram_misses > 0} {
         -output_drc $build_dir/$level/6_final_drc.rpt
     set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
     extract_and_time repaired
+    partition_mismatch $sweep $insertion
 }
 
 check_antennas -report_file $build_dir/$level/6_final_antenna.rpt

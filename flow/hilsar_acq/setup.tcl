@@ -39,3 +39,87 @@ set scan_chains {
 }
 set scan_enable      test_scan_en
 set async_inputs     {rail_pwr_good test_bist_start}
+
+# ----------------------------------------------------------------------------
+# Partition clock balance
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival at the partition's registers behind its pin, at the
+# slow corner. It comes from the session that wrote the partition's slow
+# view, and before the views exist from flow/hilsar_acq/partition_clock.tcl.
+# The view's max_clock_tree_path is the latest register, not the mean, so
+# it is not used here.
+proc partition_insertion {} {
+    global build_dir partition level
+    set source $build_dir/$partition/views/${partition}_slow.clock
+    if {![file exists $source]} {
+        set source $build_dir/$level/partition_clock.txt
+    }
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^slow\s+([0-9.]+)} $text -> insertion]} {
+        error "No slow insertion delay in $source"
+    }
+    puts [format "Partition: mean insertion delay %.3f ns at the slow corner, from %s" $insertion $source]
+    return $insertion
+}
+
+# Partition registers against the top's mean arrival, positive when the
+# partition's are later
+proc partition_mismatch {sweep insertion} {
+    set top_mean [mean_clock_arrival clk slow]
+    set pin_arrival [get_property [get_pins [$sweep getName]/clk] arrival_max_rise]
+    set sweep_registers [expr {$pin_arrival + $insertion}]
+    set mismatch [expr {$sweep_registers - $top_mean}]
+    puts [format "Balance: top mean %.3f ns, partition registers %.3f ns, mismatch %+.3f ns" \
+        $top_mean $sweep_registers $mismatch]
+    return $mismatch
+}
+
+# Clock gate that feeds the partition's clock pin, through buffers
+proc partition_clock_gate {sweep} {
+    set net [[$sweep findITerm clk] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "The clock pin of [$sweep getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return $driver
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            error "The clock pin of [$sweep getName] is driven by $master, not by a clock gate"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set balance_limit 0.15
+
+# ----------------------------------------------------------------------------
+# Port register hold
+# ----------------------------------------------------------------------------
+
+# The input budgets count from the mean clock arrival. Alone the top's mean
+# is that of its own registers, but in the chip it is the mean of both
+# levels, which may lie up to 0.6 times the balance limit away. The
+# registers behind the sample inputs, whose minimum input delay is zero,
+# therefore keep the SRAM inputs' hold margin.
+proc port_hold_misses {} {
+    global sram_hold_margin
+    set misses {}
+    foreach pin [get_fanout -from [get_ports in_*] -endpoints_only -flat] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $sram_hold_margin} {
+            lappend misses $pin
+        }
+    }
+    return $misses
+}
