@@ -254,3 +254,104 @@ interface.
      - low
      - None needed in the design. The integration notes give the order.
      - Not applicable
+
+3 Release 1.2 Layout Plan
+=========================
+
+The plan of release 1.2 (clock gating, reset trees, tie cells and repair
+policy) was reviewed before its RTL and scripts were changed, by working
+concrete cases through the requirements, the specification and the plan:
+the fenced region's channels, the test-mode reset bypass, scan shift, the
+clamps, VDD_SW off and the reset pins behind the partition's port. The
+findings are numbered P1 to P8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan gave the partition's reset pins to the core reset's tree.
+       They are reached through the partition's reset port, which the rail
+       control drives from its own register through a test-mode select, so
+       a tree built from the core reset's multiplexer would never reach
+       them and would leave the switched reset unbuffered.
+     - high
+     - Section 4 of the plan now starts the partition's tree at its reset
+       port, and the top gives the switched reset no tree of its own.
+     - ``make test-census``: every reset root of each level with its pin
+       count and depth
+   * - P2
+     - The switched reset has 1.5 ns outside and 1.2 ns inside the
+       partition (specification, Section 8.3). With the rail control's
+       select and the partition's tree this leaves about 2.94 ns of flat
+       recovery slack at the slow corner, under the 3.0 ns of the target.
+     - high
+     - No change to the budget, which is the specification's. The flat
+       timing reports the recovery slack of each reset separately, and a
+       miss stays open with its figure.
+     - ``make test-flat``: recovery at the slow corner and removal at the
+       fast corner, for each launching register
+   * - P3
+     - A query for the nets that reach ``RESET_B`` pins also finds the tie
+       nets of the flops without a reset, which would be given reset trees
+       and then split again as tie nets.
+     - medium
+     - A reset net's root is a driver that is neither a buffer, an
+       inverter nor a tie cell, and the reset trees are built before the
+       tie nets are split.
+     - ``make test-census``: roots listed, no buffer on a tie net, and the
+       planted faults ``reset_chain`` and ``tie_buffer`` fail it
+   * - P4
+     - A clock gate whose test enable is not driven by the scan enable
+       would hold its registers during shift, and the SRAM wrappers' read
+       registers must still load in BIST, when the functional enables are
+       low.
+     - high
+     - Every ``acq_clock_gate`` has its test enable on ``scan_en``, and
+       the read gates of the SRAM wrappers take the BIST read among their
+       enables.
+     - ``make test-scan-shift`` and ``make test-bist-netlist`` on the final
+       netlists
+   * - P5
+     - A hold margin of 0.03 ns at every endpoint leaves little for the
+       difference between the flow's parasitics and the sign-off's.
+     - medium
+     - The routed ECO stage extracts the layout and repairs hold again if
+       any endpoint misses, and the SRAM inputs keep 0.1 ns.
+     - Sign-off ``slack`` of both levels at the fast corner, and the flat
+       timing
+   * - P6
+     - The setup targets are release 1.1's sign-off slacks, while the flow
+       judges slack on estimates that differ from the sign-off by up to
+       0.15 ns.
+     - medium
+     - The stage margin is 0.30 ns, and each level's setup target is a
+       goal of its sign-off configuration.
+     - Sign-off ``goals`` (``setup_slack_ns``) of both levels, and the flat
+       timing against +0.063 ns
+   * - P7
+     - A register that loads in every cycle and is given a qualifier holds
+       a different value than before in the cycles without it, so the
+       registers are no longer equal one to one with release 1.1.
+     - medium
+     - The exception is allowed only where no port and no other register
+       changes, which the locked bench shows to the cycle. The
+       equivalence of the final netlist is proved against its own
+       synthesis, not against release 1.1.
+     - The locked benches, both levels, and the sign-off's ``equiv`` and
+       ``rtl`` checks
+   * - P8
+     - The plan's list of banks gave the live path's seed registers one
+       load condition. ``LIVE_SET`` and ``LIVE_STEP`` are also loaded by the
+       sweep's seed, and the frequency register of the loop by the FLL, so
+       a gate enabled by register writes alone would drop the seed.
+     - high
+     - Each gate's enable is every condition under which its bank loads,
+       and Section 3.3 of the plan lists them.
+     - The top's locked bench (``test=workload`` and the seed runs) to the
+       cycle
