@@ -126,7 +126,19 @@ proc make_cell {master_name name x y} {
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    lappend ::tree_cells $inst
     return $inst
+}
+
+# The cells of a finished tree keep their sizes, since the repairs would
+# otherwise size its leaves down to the slack of each path.
+set ::tree_cells {}
+
+proc keep_tree_cells {} {
+    foreach inst $::tree_cells {
+        $inst setDoNotTouch 1
+    }
+    set ::tree_cells {}
 }
 
 # Moves loads onto a new net, which is kept from later repair
@@ -198,6 +210,7 @@ proc build_tree {net name} {
         [output_iterm $inverter] connect $inverted_net
         build_group $inverted_net $inverted ${name}_inverted
     }
+    keep_tree_cells
 }
 
 # The nets that reach reset pins from a driver that is not a plain buffer or
@@ -302,4 +315,5 @@ proc split_tie_nets {} {
         }
     }
     puts "Tie cells: $made for [expr {[llength [dict get $loads tiehi]] + [llength [dict get $loads tielo]]}] loads, $removed cells removed"
+    keep_tree_cells
 }
