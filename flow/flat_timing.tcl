@@ -108,14 +108,14 @@ proc time_mode {mode} {
     if {[info exists ::env(SOURCE_DIR)]} {
         cd $::env(SOURCE_DIR)
     }
-    read_sdc constraints/${top}_$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # Parasitics are read after the SDC, so that its port loads are timed.
+    # Parasitics come first, so that the SDC's reference register for the
+    # port budgets is chosen on extracted clock arrivals.
     foreach {corner extraction} $spef_corners {
         read_spef -corner $corner $::env(FLAT_RUN_$top)/parasitics/$extraction.spef
         read_spef -corner $corner -path $instance $::env(FLAT_RUN_$partition)/parasitics/$extraction.spef
     }
+    read_sdc constraints/${top}_$mode.sdc
+    set_propagated_clock [all_clocks]
 
     # Unannotated drivers are allowed only on nets that reach no pin, such
     # as unused address bits and tie cells abutting their loads.
