@@ -13,9 +13,9 @@ import sys
 CLASSES = [
     ("macros",          lambda name, cell: cell.startswith("RM_")),
     ("clock tree",      lambda name, cell: re.match(r"sg13g2_s?lgcp", cell)
-                        or re.match(r"(clkbuf|clkinv|sram_clock_tap)", name)),
+                        or re.match(r"(clkbuf|clkinv|sram_clock_tap|sweep_clock|clock_delay|switched_clock_delay)", name)),
     ("registers",       lambda name, cell: re.match(r"sg13g2_s?dfr|sg13g2_dll", cell)),
-    ("hold cells",      lambda name, cell: re.match(r"(hold|sram_hold)", name)),
+    ("hold cells",      lambda name, cell: re.match(r"(hold|sram_hold|port_hold)", name)),
     ("setup buffers",   lambda name, cell: re.match(r"rebuffer", name)),
     ("reset and scan trees", lambda name, cell: re.match(r"(reset_tree|scan_tree)", name)),
     ("repair and ports", lambda name, cell: re.match(r"(fanout|load_slew|max_cap|input|output|port_buffer|split|wire)", name)),

@@ -123,9 +123,22 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
 # eight at most, over up to 200 um so that most leaves are full. Skew is
 # bounded, so that the port registers stay near the mean arrival.
+# The partition's clock pin is taken off as well. Balanced as a sink by its
+# view's latest register, it made the tree delay every register of the top
+# by about 0.5 ns. The switched branch is hung on again below and balanced
+# against the registers' mean.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set sweep_clock_net [[$inst findITerm clk] getNet]
+        [$inst findITerm clk] disconnect
+        set sweep_off $inst
+    }
+}
+
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.15
+[$sweep_off findITerm clk] connect $sweep_clock_net
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -137,9 +150,7 @@ estimate_parasitics -placement
 # The partition's registers lie its insertion delay behind its clock pin,
 # and they must meet the top's mean arrival. The mean delay comes from the
 # session of the partition's slow timing view once it exists, and until
-# then from its own tree run (flow/hilsar_acq/partition_clock.tcl). With the
-# view, the tree builder balances the pin itself, and the branch below is
-# only checked.
+# then from its own tree run (flow/hilsar_acq/partition_clock.tcl).
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition} {
         set sweep $inst

@@ -14,12 +14,32 @@ set_propagated_clock [all_clocks]
 
 set extraction_rules $orfs_ihp/rcx_patterns.rules
 
+# The sign-off scales the extracted capacitance by corner, as
+# flow/extract.tcl does for the views, and the repairs here judge the same
+# wires. Before the scaling the routed slack read 0.15 ns better than the
+# sign-off's.
+proc read_corner_spef {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "No capacitance unit of 1 PF in $path"
+        }
+        set corner_path [file rootname $path]_$corner.spef
+        set channel [open $corner_path w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $corner_path
+    }
+}
+
 # Timing sees the extracted wires only once they are read back as SPEF.
 proc extract_and_time {label} {
     global extraction_rules sdc_file level
     extract_parasitics -ext_model_file $extraction_rules
     write_spef [stage_file $level 5_route_$label spef]
-    read_spef [stage_file $level 5_route_$label spef]
+    read_corner_spef [stage_file $level 5_route_$label spef]
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -57,7 +77,7 @@ set branch_late [expr {$mismatch < -$balance_limit}]
 # routed incrementally, and fill goes back.
 set sram_misses [hold_margin_count]
 puts "ECO: $sram_misses SRAM and port register inputs under their hold margin"
-if {$setup < 0.0 || $hold < 0.0 || $sram_misses > 0 || $branch_late} {
+if {$setup < $setup_margin || $hold < 0.0 || $sram_misses > 0 || $branch_late} {
     remove_fillers
     global_route -start_incremental
     set delay_cells 0
