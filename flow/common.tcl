@@ -403,6 +403,25 @@ proc sram_hold_misses {} {
     return $misses
 }
 
+# Extracted parasitics, read as the sign-off reads them: capacitance scaled
+# by corner, as flow/extract.tcl does for the views. Unscaled, the routed
+# slack of the top read 0.15 ns better than the sign-off's.
+proc read_corner_spef {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "No capacitance unit of 1 PF in $path"
+        }
+        set corner_path [file rootname $path]_$corner.spef
+        set channel [open $corner_path w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $corner_path
+    }
+}
+
 # Endpoints under their own hold margin, by the name of their delay cells:
 # the SRAM inputs, and the port registers that a level finds with
 # port_hold_misses

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file $level 5_route spef]
-read_spef [stage_file $level 5_route spef]
+read_corner_spef [stage_file $level 5_route spef]
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -26,11 +26,11 @@ puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" $setup_slack $h
 # Repair round
 # ----------------------------------------------------------------------------
 
-# Only a layout that misses is touched, because every round reroutes the
-# changed nets and their neighbours.
+# Only a layout that misses, or is under the setup margin, is touched,
+# because every round reroutes the changed nets and their neighbours.
 set sram_misses [llength [sram_hold_misses]]
 puts "ECO: $sram_misses SRAM inputs under their hold margin"
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0 || $sram_misses > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $limit_misses > 0 || $sram_misses > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design

@@ -14,26 +14,6 @@ set_propagated_clock [all_clocks]
 
 set extraction_rules $orfs_ihp/rcx_patterns.rules
 
-# The sign-off scales the extracted capacitance by corner, as
-# flow/extract.tcl does for the views, and the repairs here judge the same
-# wires. Before the scaling the routed slack read 0.15 ns better than the
-# sign-off's.
-proc read_corner_spef {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-            error "No capacitance unit of 1 PF in $path"
-        }
-        set corner_path [file rootname $path]_$corner.spef
-        set channel [open $corner_path w]
-        puts -nonewline $channel $scaled
-        close $channel
-        read_spef -corner $corner $corner_path
-    }
-}
-
 # Timing sees the extracted wires only once they are read back as SPEF.
 proc extract_and_time {label} {
     global extraction_rules sdc_file level
