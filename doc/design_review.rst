@@ -346,12 +346,14 @@ findings are numbered P1 to P8.
      - The locked benches, both levels, and the sign-off's ``equiv`` and
        ``rtl`` checks
    * - P8
-     - The plan's list of banks gave the live path's seed registers one
-       load condition. ``LIVE_SET`` and ``LIVE_STEP`` are also loaded by the
-       sweep's seed, and the frequency register of the loop by the FLL, so
-       a gate enabled by register writes alone would drop the seed.
+     - The plan's list gave the FLL's frequency and rate one load
+       condition, the loop step. The frequency also loads on a write of
+       ``LIVE_FREQ``, and the rate is cleared on a restart, so a gate on
+       the loop step alone would drop the written frequency. The seed's
+       step and set likewise load on a seed load from the register file,
+       not on a symbol.
      - high
      - Each gate's enable is every condition under which its bank loads,
        and Section 3.3 of the plan lists them.
-     - The top's locked bench (``test=workload`` and the seed runs) to the
-       cycle
+     - The top's locked bench to the cycle, ``test=registers``,
+       ``test=live_events``, ``test=sweep`` and ``test=workload``

@@ -117,6 +117,179 @@ expected are these.
      - Port registers of the register path on a request, and the remaining
        registers of the sequencer and snapshot on their events
 
+3.3 Gated Banks
+---------------
+
+The RTL of release 1.2 gives 2,113 of the top's 2,849 flops a clock gate,
+against 468 in release 1.1, and 3,547 of the partition's 3,806, against
+3,005. The top has 62 gates and the partition 80, counted by
+``flow/census.tcl`` on the final layouts. The live path's banks and their
+enables are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 40
+
+   * - Unit
+     - Bank
+     - Flops
+     - Enable
+   * - ``acq_live_in``
+     - Capture counter
+     - 12
+     - ``~cap_abort & (cap_request | (cap_busy & accept))``
+   * - ``acq_timing_nco``
+     - Phase
+     - 34
+     - ``restart | in_valid | corr_valid``
+   * - ``acq_timing_nco``
+     - ``mu`` and its on-time flag
+     - 17
+     - ``~restart & in_valid & phase_next[33]``
+   * - ``acq_farrow``
+     - Horner operands
+     - 17
+     - ``mu_valid``
+   * - ``acq_farrow``
+     - Tap weights
+     - 64
+     - ``horner_busy``
+   * - ``acq_farrow``
+     - ``out_i``, ``out_q``
+     - 24
+     - ``stage_valid[1]``, ``stage_valid[2]``
+   * - ``acq_farrow``
+     - Sample history, cache words
+     - 340
+     - ``in_valid``, and a word's load with its order
+   * - ``acq_derotator``
+     - Phase
+     - 24
+     - ``restart | in_valid``
+   * - ``acq_derotator``
+     - Cosine and sine values
+     - 32
+     - ``lookup_cosine`` and its inverse
+   * - ``acq_derotator``
+     - Held input, held I result, output pair
+     - 60
+     - ``in_valid``, ``stage_valid[0]``, ``stage_valid[1]``
+   * - ``acq_fll``
+     - Symbol history
+     - 48
+     - ``restart | (in_valid & in_ontime)``
+   * - ``acq_fll``
+     - Real part, detector
+     - 51
+     - ``stage_valid[0]``, ``stage_valid[1]``
+   * - ``acq_fll``
+     - ``freq`` and ``rate``
+     - 48
+     - ``freq_load | restart | (enable & stage_valid[2])``
+   * - ``acq_gardner``
+     - Mid and previous samples
+     - 48
+     - ``restart | (in_valid & ~in_ontime)`` and the on-time twin
+   * - ``acq_loop_filter``
+     - Integrator
+     - 32
+     - ``restart | ~enable | err_valid``
+   * - ``acq_live_out``
+     - Mid level
+     - 13
+     - ``restart | (in_valid & ~in_ontime)``
+   * - ``acq_live_out``
+     - Symbol sum and count
+     - 40
+     - ``restart | symbol_valid``
+   * - ``acq_live_out``
+     - Block sum, lock metric
+     - 43
+     - ``~restart & block_end``, ``~restart & block_done``
+   * - ``acq_live_out``
+     - Pending seed step and set
+     - 38
+     - ``seed_load``
+   * - ``acq_coef_bank``
+     - Load operation and write data
+     - 74
+     - ``(load_state == LOAD_IDLE) & load_req``, without a refusal for the
+       operation
+   * - ``acq_coef_bank``
+     - Read data
+     - 64
+     - ``(load_state == LOAD_READ) & (read_wait == 0)``
+
+The other units' gates are enabled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Gates and enables
+   * - ``acq_regfile``
+     - One gate for each configuration register on its APB write
+       (``write_ok`` and its select), the seed copy while the domain is
+       ready, read data on ``reg_ack_in``, ``executing`` and
+       ``mem_rdata_load``, and the capture and sweep counters on their loads
+   * - ``acq_apb``
+     - Read data on ``prdata_load``, the bus and request registers on their
+       loads, the core-side access and response on their handshake states
+   * - ``acq_mbist``
+     - Refusal count, address, command, capture and first-failure registers
+       on their loads
+   * - ``acq_sweep``
+     - Sample port registers on ``cap_valid``, configuration on
+       ``cfg_start``, register requests on ``reg_req``, the access select
+       and read data on their pipeline stages, the seed on its change
+   * - ``acq_sweep_seq``
+     - Configuration, counts, issue, step and set, record address and
+       data, log, score, index and best hypothesis, each on its event
+   * - ``acq_snapshot``
+     - Hold, address, write data, index, word and replay sample registers
+       on their events
+   * - ``acq_lane``, ``acq_lane_score``
+     - The lane clock on ``run``, samples, gain and register access, and
+       the score's magnitude, mid, metric, shift, square and energy banks
+       on their valids and ``restart``
+   * - ``acq_sram``
+     - The read register on its read enable, BIST reads included
+
+These stay on the free clock, with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Reason
+   * - Input and output registers of the live path (``sample_i``,
+       ``sample_q``, ``cap_i``, ``cap_q``, ``out_i``, ``out_q``)
+     - They load in every cycle. ``cap_i`` and ``cap_q`` are partition
+       ports, so the exception of Section 3.1 is not taken for them.
+   * - Products and sums of the Farrow, derotator, FLL, Gardner and loop
+       filter (about 400 flops)
+     - They load in every cycle. Most are read only on their stage's
+       valid, so they could take the exception of Section 3.1, which was
+       not taken in this release.
+   * - ``live_step`` (32 flops)
+     - Its reset value is not zero. A gate that is closed while the reset
+       is asserted leaves the register at its power-up value in a
+       simulation that starts with the reset already low, and the locked
+       bench reads it at APB address 0x014.
+   * - APB bus registers, ``fail_q`` of the BIST controller
+     - They load in every cycle of their clock.
+   * - State machines, valid pipelines, counters and flags under eight
+       flops, synchronizers
+     - The rule of Section 3.1.
+
+The BIST controller's capture delay line (the element and address of each
+command, 77 flops) is gated by the start and ``busy``, and has no reset. Its
+last stage is read only with a fail flag, which cannot arrive before the
+line has been filled again in the next run, because a reset clears the
+fail path and no read comes before element 1.
+
 4 Reset Distribution
 ====================
 
