@@ -147,6 +147,9 @@ proc drive_loads {driver_iterm loads net_name} {
     $driver_iterm connect $net
     foreach load $loads {
         set iterm [lindex $load 0]
+        if {$iterm eq ""} {
+            continue
+        }
         $iterm disconnect
         $iterm connect $net
     }
@@ -161,10 +164,21 @@ proc drive_loads {driver_iterm loads net_name} {
 # Builds a tree from loads up to the driver of net. Returns the levels.
 proc build_group {net loads name} {
     global tree_fanout tree_leaf_cell tree_inner_cell tree_root_cell
+
+    # A hardened block's input gets an antenna diode beside it in the top's
+    # route stage, so it takes two places of its group.
+    set weighted {}
+    foreach load $loads {
+        lappend weighted $load
+        if {[string match BLOCK* [[[[lindex $load 0] getInst] getMaster] getType]]} {
+            lappend weighted [list "" {*}[lrange $load 1 2]]
+        }
+    }
+    set loads $weighted
     if {[llength $loads] <= $tree_fanout} {
         foreach load $loads {
             set iterm [lindex $load 0]
-            if {[$iterm getNet] eq "NULL"} {
+            if {$iterm ne "" && [$iterm getNet] eq "NULL"} {
                 $iterm connect $net
             }
         }
