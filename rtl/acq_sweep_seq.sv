@@ -302,24 +302,19 @@ module acq_sweep_seq
   // Replay and read counters
   // --------------------------------------------------------------------------
 
-  logic count_clk;
   logic issue_clk;
 
-  acq_clock_gate u_count_gate (
-    .clk       (clk),
-    .enable    (start_accept | replay_end),
-    .scan_en   (scan_en),
-    .clk_gated (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  // The replay count reaches a port in every cycle from reset on. Behind a
+  // gate that is closed through the reset, a simulation that starts with the
+  // reset already low never resets it, so it stays on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_count <= '0;
       hyp_base     <= '0;
     end else if (start_accept) begin
       replay_count <= '0;
       hyp_base     <= '0;
-    end else begin
+    end else if (replay_end) begin
       replay_count <= replay_count + 1'b1;
       hyp_base     <= hyp_next;
     end
