@@ -166,6 +166,18 @@ from   = ["rst_n", "apb_presetn"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so scan drives every reset from its port"
 
+# The last flop of scan chain 3 is on apb_pclk, and the functional modes time
+# test_scan_out[3] against clk with the other north pins. The port carries
+# nothing outside shift, where chain 3 and its port share apb_pclk. The
+# entry stands ahead of the bridge's, which would otherwise take the chain's
+# last flop when it is one of the bridge's held registers.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.*"]
+to     = ["test_scan_out"]
+modes  = ["func", "func_swoff", "bist"]
+reason = "scan output of the apb_pclk chain, which is used only in shift mode"
+
 # APB bridge, four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -181,16 +193,6 @@ reason = "held in the APB half from before the request rises until the acknowled
 scheme = "qualified"
 from   = ["u_apb.core_rdata", "u_apb.core_error"]
 reason = "held in the core half from before the acknowledge rises until the request falls, and taken by the APB half only on the synchronized acknowledge"
-
-# The last flop of scan chain 3 is on apb_pclk, and the functional modes time
-# test_scan_out[3] against clk with the other north pins. The port carries
-# nothing outside shift, where chain 3 and its port share apb_pclk.
-[[crossing]]
-scheme = "other"
-from   = ["u_apb.*"]
-to     = ["test_scan_out"]
-modes  = ["func", "func_swoff", "bist"]
-reason = "scan output of the apb_pclk chain, which is used only in shift mode"
 
 # ----------------------------------------------------------------------------
 # Structure
