@@ -1,34 +1,34 @@
 name,figure,value
 acq_sweep,bench_replay_cycles,8209
-acq_sweep,cell_area_um2,582428
+acq_sweep,cell_area_um2,571208
 acq_sweep,core_area_um2,2.0736e+06
 acq_sweep,die_area_um2,2.09913e+06
 acq_sweep,excepted_endpoints,0
 acq_sweep,exceptions,5
-acq_sweep,hold_slack_ns,0.053199
+acq_sweep,hold_slack_ns,0.022326
 acq_sweep,period_ns,7.142
-acq_sweep,power_mw,20.7133
-acq_sweep,setup_slack_ns,0.54166
-acq_sweep,synth_cells,32529
-acq_sweep,timed_endpoints,26427
-acq_sweep,wire_length_um,2.43945e+06
+acq_sweep,power_mw,20.3717
+acq_sweep,setup_slack_ns,0.481154
+acq_sweep,synth_cells,32441
+acq_sweep,timed_endpoints,26431
+acq_sweep,wire_length_um,2.45664e+06
 hilsar_acq,bench_live_latency_cycles,10
 hilsar_acq,bench_live_latency_rail_off_cycles,10
 hilsar_acq,bench_loop_latency_cycles,13
 hilsar_acq,bench_replay_cycles,8216
-hilsar_acq,cell_area_um2,434150
+hilsar_acq,cell_area_um2,419431
 hilsar_acq,core_area_um2,1.1266e+06
 hilsar_acq,die_area_um2,3.31919e+06
-hilsar_acq,excepted_endpoints,3158
+hilsar_acq,excepted_endpoints,3174
 hilsar_acq,exceptions,15
-hilsar_acq,hold_slack_ns,0.09054
+hilsar_acq,hold_slack_ns,0.046771
 hilsar_acq,max_delays_ns,67.142
 hilsar_acq,period_ns,7.142
-hilsar_acq,power_mw,52.6029
-hilsar_acq,setup_slack_ns,0.370224
-hilsar_acq,synth_cells,26656
-hilsar_acq,timed_endpoints,28999
-hilsar_acq,wire_length_um,1.60501e+06
+hilsar_acq,power_mw,33.0519
+hilsar_acq,setup_slack_ns,0.659807
+hilsar_acq,synth_cells,24006
+hilsar_acq,timed_endpoints,29080
+hilsar_acq,wire_length_um,1.52133e+06
 hilsar_acq_eco1,bench_live_latency_cycles,10
 hilsar_acq_eco1,bench_live_latency_rail_off_cycles,10
 hilsar_acq_eco1,bench_loop_latency_cycles,13
