@@ -107,11 +107,12 @@ set balance_limit 0.15
 # Port register hold
 # ----------------------------------------------------------------------------
 
-# The input budgets count from the mean clock arrival. Alone the top's mean
+# The port budgets count from the mean clock arrival. Alone the top's mean
 # is that of its own registers, but in the chip it is the mean of both
 # levels, which may lie up to 0.6 times the balance limit away. The
-# registers behind the sample inputs, whose minimum input delay is zero,
-# therefore keep the SRAM inputs' hold margin.
+# registers behind the sample inputs and the sample outputs, whose minimum
+# delays are zero, therefore keep the SRAM inputs' hold margin. An output
+# is delayed at the input of its port buffer.
 proc port_hold_misses {} {
     global sram_hold_margin
     set misses {}
@@ -119,6 +120,19 @@ proc port_hold_misses {} {
         set slack [get_property $pin slack_min]
         if {$slack ne "" && $slack < $sram_hold_margin} {
             lappend misses $pin
+        }
+    }
+    foreach port [get_ports out_*] {
+        set slack [get_property $port slack_min]
+        if {$slack eq "" || $slack >= $sram_hold_margin} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            set buffer_input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+            if {[llength $buffer_input] == 1} {
+                lappend misses $buffer_input
+            }
         }
     }
     return $misses
