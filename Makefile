@@ -462,7 +462,7 @@ test-handoff: handoff
 	    status=$$?; cat $(HANDOFF_TEST)/errors.txt; test $$status -eq 1 && test ! -e $(HANDOFF_TEST)/handoff \
 	    && grep -q "hilsar_acq/views/hilsar_acq_typ.lib: older than the final layout of hilsar_acq" $(HANDOFF_TEST)/errors.txt \
 	    && grep -q "acq_sweep_fast.lib: differs from the file that the hilsar_acq run read" $(HANDOFF_TEST)/errors.txt
-	mkdir -p $(HANDOFF_TEST)/handoff_1.1 && cp -as $(abspath $(dir $(HANDOFF_1.1))). $(HANDOFF_TEST)/handoff_1.1/
+	mkdir -p $(HANDOFF_TEST)/handoff_1.1 && cp -as $(abspath $(dir $(HANDOFF_1.1)))/. $(HANDOFF_TEST)/handoff_1.1/
 	cp --remove-destination $(dir $(HANDOFF_1.1))lef/hilsar_acq.lef $(HANDOFF_TEST)/handoff_1.1/lef/
 	cp --remove-destination $(HANDOFF_1.1) $(HANDOFF_TEST)/handoff_1.1/
 	echo "# planted" >> $(HANDOFF_TEST)/handoff_1.1/lef/hilsar_acq.lef
