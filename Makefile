@@ -63,6 +63,7 @@ STA_SESSION := openroad -no_init -no_splash -threads 4 -exit
 #   make hilsar_acq-place PARTITION_VIEWS=build/acq_sweep/2_floorplan.odb
 PARTITION_VIEWS ?= $(BUILD)/acq_sweep/views/acq_sweep.lef
 partition_views  = $(if $(filter hilsar_acq,$(1)),$(PARTITION_VIEWS))
+partition_gds    = $(if $(filter hilsar_acq,$(1)),$(BUILD)/acq_sweep/final.gds)
 partition_libs   = $(if $(filter hilsar_acq,$(1)),$(foreach corner,fast typ slow,$(BUILD)/acq_sweep/views/acq_sweep_$(corner).lib $(BUILD)/acq_sweep/views/acq_sweep_$(corner).clock))
 
 # ----------------------------------------------------------------------------
@@ -109,8 +110,8 @@ $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb FORCE
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/eco
 	$(LAYOUT) flow/$(1)/eco.tcl > $(BUILD)/$(1)/final.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.log; exit 1)
 
-$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb FORCE
-	$$(call write_stamp,$(BUILD)/$(1)/final.def $(GDS_SCRIPTS),$(PYTHON_EXE))
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/final.odb $(call partition_gds,$(1)) FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/final.def $(call partition_gds,$(1)) $(GDS_SCRIPTS),$(PYTHON_EXE))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 	$$(PYTHON_EXE) flow/gds.py $(1) > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
