@@ -121,8 +121,8 @@ expected are these.
 ---------------
 
 The RTL of release 1.2 gives 2,113 of the top's 2,849 flops a clock gate,
-against 468 in release 1.1, and 3,547 of the partition's 3,806, against
-3,005. The top has 62 gates and the partition 80, counted by
+against 468 in release 1.1, and 3,530 of the partition's 3,806, against
+3,005. The top has 62 gates and the partition 79, counted by
 ``flow/census.tcl`` on the final layouts. The live path's banks and their
 enables are these.
 
@@ -273,6 +273,11 @@ These stay on the free clock, with their reasons.
      - They load in every cycle. Most are read only on their stage's
        valid, so they could take the exception of Section 3.1, which was
        not taken in this release.
+   * - Replay count and hypothesis base of ``acq_sweep_seq`` (16 flops)
+     - The count reaches the partition's ``cfg_replay`` port in every
+       cycle from reset on. Behind a gate that is closed through the reset,
+       the top's gate-level run, which simulates the partition as RTL from
+       random starts with its reset already low, never reset it.
    * - ``live_step`` (32 flops)
      - Its reset value is not zero. A gate that is closed while the reset
        is asserted leaves the register at its power-up value in a
@@ -365,9 +370,23 @@ The repairs of each stage are allowed these changes.
    * - Global route
      - As after the clock tree, on the global routes.
    * - Routed ECO
-     - On extracted parasitics, only if setup or hold misses or an SRAM
-       input is under 0.1 ns, with the same repairs and an incremental
+     - On extracted parasitics with their capacitance scaled by corner as
+       the sign-off scales it (1.12 slow, 0.88 fast), only if setup is
+       under the stage margin, hold misses, or an SRAM input or a port
+       register is under 0.1 ns, with the same repairs and an incremental
        route.
+
+In the top, the registers behind ``in_*`` and the ``out_*`` ports keep the
+SRAM inputs' 0.1 ns of hold as well. Their budgets count from the mean
+clock arrival, which in the chip is the mean of both levels and may lie
+up to 0.09 ns from the top's own.
+
+The top's tree is built with the partition's clock pin taken off, as the
+SRAMs' are. The switched branch is then balanced against the mean arrival
+at the partition's registers, which the session of the partition's slow
+view writes beside it, first on estimated wires and again in the routed
+ECO. Balanced by the view's latest register instead, the tree delayed every
+top register by about 0.5 ns.
 
 Each SRAM is clocked about 1.0 ns ahead of its wrapper's registers, up from
 0.5 ns, so that its inputs meet the macro's hold time with few delay cells.

@@ -442,3 +442,83 @@ ones.
      - 0 (deck)
      - 54.8%
      - 27_eco1.rst
+   * - 37
+     - ``acq_sweep``, release 1.2, whole, d8a6677
+     - SIGNOFF OPEN (mutants)
+     - +0.542
+     - 0
+     - +0.053
+     - 0
+     - 0 (deck)
+     - 55.5%
+     - 37_release_1_2.rst
+   * - 38
+     - ``acq_sweep``, run 37's layout again, 4ad3c0b
+     - SIGNOFF OPEN (mutants)
+     - +0.542
+     - 0
+     - +0.053
+     - 0
+     - 0 (deck)
+     - 55.5%
+     - 37_release_1_2.rst
+   * - 39
+     - ``hilsar_acq``, whole, 4ad3c0b
+     - stopped, gatesim failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 37_release_1_2.rst
+   * - 40
+     - ``acq_sweep``, clean clone of 3320dbb
+     - SIGNOFF OPEN (mutants)
+     - +0.481
+     - 0
+     - +0.022
+     - 0
+     - 0 (deck)
+     - 55.0%
+     - 37_release_1_2.rst
+   * - 41
+     - ``hilsar_acq``, the same build, 1e1485e
+     - SIGNOFF OPEN (levels)
+     - +0.660
+     - 0
+     - +0.047
+     - 0
+     - 0 (deck)
+     - 53.3%
+     - 37_release_1_2.rst
+   * - 42
+     - ``acq_sweep``, ``--release``, working build
+     - SIGNOFF FAIL (mutants)
+     - +0.481
+     - 0
+     - +0.022
+     - 0
+     - 0 (deck)
+     - 55.0%
+     - 37_release_1_2.rst
+   * - 43
+     - ``hilsar_acq``, whole, working build of e3dacc8
+     - SIGNOFF FAIL (levels)
+     - +0.660
+     - 0
+     - +0.047
+     - 0
+     - 0 (deck)
+     - 53.3%
+     - 37_release_1_2.rst
+   * - 44
+     - ``hilsar_acq``, ``--release``, working build
+     - not run
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0 (deck)
+     - 53.3%
+     - 37_release_1_2.rst
