@@ -55,41 +55,42 @@ the ECO's layout (runs 31 and 32 gave the same). Release 1.2's figures come
 from run 40, the partition's whole sign-off in a clean clone of commit
 3320dbb, from run 43, the top's whole sign-off in the working build of
 commit e3dacc8, and from the project's checks in that build (records in
-`runs/`).
+`runs/`). The `make eco1-*` targets named for release 1.1 are those of its
+own commit, f04604f.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Runs |
 |---|---|---|---|---|---|
-| Standard cells, `LANES` = 2 | about 31,000 (estimate) | 60,693 at synthesis (26,656 top, 34,037 partition); a multiplier costs about 1,000 cells in this kit and each of the three Farrow interpolators holds eight | 60,854 (26,817 top at the patched RTL's synthesis); in the layout 283 cells added and 116 removed | 56,447 at synthesis (24,006 top, 32,441 partition), the clock gates taking the place of load multiplexers | 23, 24, 27; 40, 41 |
-| Die area, frozen outline | 3,320,000 um2 (top), 2,100,000 um2 (partition) | 3,319,187 um2 (2,567.52 x 1,292.76 um), 2,099,127 um2 (2,547.36 x 824.04 um) | equal, outline frozen | equal, outline frozen | 23, 24, 27; 40, 41 |
-| Live latency, closing sample to output | 14 cycles | 10 cycles | 10 cycles | 10 cycles | top bench `test=workload`, 24, 27; 40, 41 |
-| Live latency with VDD_SW off | equal | 10 cycles, equal | 10 cycles, equal | 10 cycles, equal | top bench `test=rail_off_live`, 24, 27; 40, 41 |
-| Timing loop, error to NCO | 18 cycles | 13 cycles (matches the model at 13, not at 12 or 14) | 13 cycles | 13 cycles | top bench `test=workload`, 24, 27; 40, 41 |
-| Replay period | 8,300 cycles | 8,209 cycles at the partition's ports, to the cycle; 8,216 as polled through APB | as 1.0 | 8,209 and 8,216 cycles, as 1.0 | partition bench `test=workload` (23), top bench (24, 27); 40, 41 |
-| Placed setup within 5% of the period | -0.36 ns | -0.143 ns (`acq_sweep`), +0.371 ns (`hilsar_acq`) | no placement stage | -0.154 ns (`acq_sweep`), +0.401 ns (`hilsar_acq`) | runs 01 and 04; 40, 41 |
-| Utilization at placement | 52% +/- 3 | 53.3% (`hilsar_acq`), 54.8% (`acq_sweep`) | no placement stage | 51.5% (`hilsar_acq`), 54.0% (`acq_sweep`) | `make test-floorplan-top` (clean build), `make test-floorplan`; 40, 41 |
-| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | as 1.0 | +0.481 ns (goal +0.420 ns) | 23, 25; 40, 41 |
-| Hold, `acq_sweep` | 0 ns | +0.075 ns | as 1.0 | +0.022 ns | 23, 25; 40, 41 |
-| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.370 ns | +0.261 ns, on the lock decision | +0.660 ns (goal +0.261 ns) (goal +0.261 ns) | 24, 26, 27, 28; 40, 41 |
-| Hold, `hilsar_acq` | 0 ns | +0.091 ns | +0.091 ns | +0.047 ns | 24, 26, 27, 28; 40, 41 |
-| Flat setup and hold of both levels, every mode | 0 ns | setup +0.117 ns, hold +0.055 ns | setup +0.063 ns, hold +0.054 ns | setup +0.382 ns; hold -0.012 ns at the fast corner on `out_i`, **open** | `make test-flat`, `make eco1-test-flat`; 40, 41 |
-| Top's Liberty views against flat timing | 3 ps + 0.3% an arc | every arc within it at three corners; worst -4.1 ps on the 4.33 ns early clock-to-output arc of `test_scan_out[4]` | the same | every arc within it at three corners | `make test-views`, `make eco1-test-views`; 40, 41 |
-| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.137 ns (top), 0.184 ns (partition), 0.323 ns flat; flat insertion 2.40 to 2.73 ns at the flops (mean 2.55 ns), SRAM clocks 0.53 ns ahead on average | top skew 0.137 ns | top skew 0.197 ns (run 41), flat 0.367 ns; flat insertion 2.95 to 3.31 ns at the flops (mean 3.08 ns) | 23, 24, 27, `make test-flat`; 40, 41 |
-| Static IR drop per rail, both levels added, at 1.25 times the workload's power | 2% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | VDD_AO 0.053%, VDD_SW 0.081%, VSS 0.146% | 23, 24, 28, `make handoff`; 40, 41 |
-| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.069% (VDD_AO), 0.021% (VDD_SW) | 0.096%, 0.069%, 0.021% | 0.065% on the worst rail (run 41) | 24, 27; 40, 41 |
-| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.052% (VDD_SW), 0.050% (VSS) | as 1.0 | 0.053% on the worst rail | 23; 40, 41 |
-| Power at the workload, typical corner | none given | 52.60 mW, of which 30.22 mW in the partition from its own bench's workload run, an upper estimate; with the partition in place in the top's workload run, 16.35 mW of 38.73 mW (run 21) | 52.67 mW, with the same 30.22 mW | 33.05 mW with the partition (run 43), of which 20.37 mW in the partition from its own workload run (run 40) | 24, 27; 40, 41 |
-| DRC and LVS, both levels | clean | clean | clean, the kit's extra DRC rules included | clean, the kit's extra DRC rules included | 23 to 28; 40, 41 |
-| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | 98.1% and 96.5% on the patched RTL and bench with `test=lock_window` (98.0% and 96.4% before it) | lines 98.4%, branches 96.6% (top); 99.4% and 98.0% (partition) | 23, 24, 27, 32; 40, 41 |
-| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | 87% and 80% on the patched RTL, the same draw and survivors | top 28 of 30 and 17 of 20 with the extra bench (26 of 30 by the locked bench alone); partition 25 of 30 and 18 of 20 (24 of 30 alone), **open** | 23 to 33; 40, 41 |
-| Bench from three random starts and from all ones, both netlists | pass | pass | pass, twelve runs | pass, both levels | gatesim, 23, 24, 27, 32; 40, 41 |
-| Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists | none on the patched RTL and the final netlists | none on the RTL and the final netlists | `make test-iso`, `make test-iso-netlist`, `make eco1-test-iso`, `make eco1-test-iso-netlist`; 40, 41 |
-| No control output unknown after reset | none | none (RTL) | none (patched RTL) | none (RTL) | `make test-xreset`, `make eco1-test-xreset`; 40, 41 |
-| Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults in COEF A and SNAP 0 reported with their own macro and address | pass, with the planted faults | pass, with the planted faults | `make test-bist-netlist`, `make eco1-test-bist-netlist`; 40, 41 |
-| Scan shift through all eight chains, final netlists | no wrong bit | 0 wrong or unknown bits | 0, chains of 907, 907, 901 and 134 flops in the top | 0 wrong or unknown bits, chains of 905, 905, 905 and 134 flops in the top | `make test-scan-shift`, `make eco1-test-scan-shift`; 40, 41 |
-| Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | equal | equal | `make test-kit-macros`, `make eco1-test-kit-macros`; 40, 41 |
-| Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | the same | 166 clamps for 166 outputs and the enable found | `make test-upf`, `make eco1-test-upf`; 40, 41 |
-| Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | within 1.1 ps in every mode | within 1.6 ps in every mode | `make test-handoff-sdc`; 40, 41 |
-| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | not applicable, a full layout | 27, 28, 31 to 33, 36; 40, 41 |
+| Standard cells, `LANES` = 2 | about 31,000 (estimate) | 60,693 at synthesis (26,656 top, 34,037 partition); a multiplier costs about 1,000 cells in this kit and each of the three Farrow interpolators holds eight | 60,854 (26,817 top at the patched RTL's synthesis); in the layout 283 cells added and 116 removed | 56,447 at synthesis (24,006 top, 32,441 partition), the clock gates taking the place of load multiplexers | 23, 24, 27; 40, 43 |
+| Die area, frozen outline | 3,320,000 um2 (top), 2,100,000 um2 (partition) | 3,319,187 um2 (2,567.52 x 1,292.76 um), 2,099,127 um2 (2,547.36 x 824.04 um) | equal, outline frozen | equal, outline frozen | 23, 24, 27; 40, 43 |
+| Live latency, closing sample to output | 14 cycles | 10 cycles | 10 cycles | 10 cycles | top bench `test=workload`, 24, 27; 40, 43 |
+| Live latency with VDD_SW off | equal | 10 cycles, equal | 10 cycles, equal | 10 cycles, equal | top bench `test=rail_off_live`, 24, 27; 40, 43 |
+| Timing loop, error to NCO | 18 cycles | 13 cycles (matches the model at 13, not at 12 or 14) | 13 cycles | 13 cycles | top bench `test=workload`, 24, 27; 40, 43 |
+| Replay period | 8,300 cycles | 8,209 cycles at the partition's ports, to the cycle; 8,216 as polled through APB | as 1.0 | 8,209 and 8,216 cycles, as 1.0 | partition bench `test=workload` (23), top bench (24, 27); 40, 43 |
+| Placed setup within 5% of the period | -0.36 ns | -0.143 ns (`acq_sweep`), +0.371 ns (`hilsar_acq`) | no placement stage | -0.154 ns (`acq_sweep`), +0.401 ns (`hilsar_acq`) | runs 01 and 04; 40, 43 |
+| Utilization at placement | 52% +/- 3 | 53.3% (`hilsar_acq`), 54.8% (`acq_sweep`) | no placement stage | 51.5% (`hilsar_acq`), 54.0% (`acq_sweep`) | `make test-floorplan-top` (clean build), `make test-floorplan`; 40, 43 |
+| Setup, `acq_sweep`, every mode and corner | 0 ns | +0.420 ns | as 1.0 | +0.481 ns (goal +0.420 ns) | 23, 25; 40, 43 |
+| Hold, `acq_sweep` | 0 ns | +0.075 ns | as 1.0 | +0.022 ns | 23, 25; 40, 43 |
+| Setup, `hilsar_acq` (partition by its views) | 0 ns | +0.370 ns | +0.261 ns, on the lock decision | +0.660 ns (goal +0.261 ns) (goal +0.261 ns) | 24, 26, 27, 28; 40, 43 |
+| Hold, `hilsar_acq` | 0 ns | +0.091 ns | +0.091 ns | +0.047 ns | 24, 26, 27, 28; 40, 43 |
+| Flat setup and hold of both levels, every mode | 0 ns | setup +0.117 ns, hold +0.055 ns | setup +0.063 ns, hold +0.054 ns | setup +0.382 ns; hold -0.012 ns at the fast corner on `out_i`, **open** | `make test-flat`, `make eco1-test-flat`; 40, 43 |
+| Top's Liberty views against flat timing | 3 ps + 0.3% an arc | every arc within it at three corners; worst -4.1 ps on the 4.33 ns early clock-to-output arc of `test_scan_out[4]` | the same | every arc within it at three corners | `make test-views`, `make eco1-test-views`; 40, 43 |
+| Clock skew and insertion delay on `clk`, slow corner | none given | skew 0.137 ns (top), 0.184 ns (partition), 0.323 ns flat; flat insertion 2.40 to 2.73 ns at the flops (mean 2.55 ns), SRAM clocks 0.53 ns ahead on average | top skew 0.137 ns | top skew 0.197 ns (run 41), flat 0.367 ns; flat insertion 2.95 to 3.31 ns at the flops (mean 3.08 ns) | 23, 24, 27, `make test-flat`; 40, 43 |
+| Static IR drop per rail, both levels added, at 1.25 times the workload's power | 2% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | VDD_AO 0.086%, VDD_SW 0.091%, VSS 0.183% | VDD_AO 0.053%, VDD_SW 0.081%, VSS 0.146% | 23, 24, 28, `make handoff`; 40, 43 |
+| Static IR drop, `hilsar_acq`, five feed points a rail | 1.0% | 0.096% (VSS), 0.069% (VDD_AO), 0.021% (VDD_SW) | 0.096%, 0.069%, 0.021% | 0.065% on the worst rail (run 41) | 24, 27; 40, 43 |
+| Static IR drop, `acq_sweep`, at the workload's power | 0.6% | 0.052% (VDD_SW), 0.050% (VSS) | as 1.0 | 0.053% on the worst rail | 23; 40, 43 |
+| Power at the workload, typical corner | none given | 52.60 mW, of which 30.22 mW in the partition from its own bench's workload run, an upper estimate; with the partition in place in the top's workload run, 16.35 mW of 38.73 mW (run 21) | 52.67 mW, with the same 30.22 mW | 33.05 mW with the partition (run 43), of which 20.37 mW in the partition from its own workload run (run 40) | 24, 27; 40, 43 |
+| DRC and LVS, both levels | clean | clean | clean, the kit's extra DRC rules included | clean, the kit's extra DRC rules included | 23 to 28; 40, 43 |
+| Coverage, lines and branches | 90% | lines 98.0%, branches 96.4% (top); 99.4% and 98.1% (partition, its own bench) | 98.1% and 96.5% on the patched RTL and bench with `test=lock_window` (98.0% and 96.4% before it) | lines 98.4%, branches 96.6% (top); 99.4% and 98.0% (partition) | 23, 24, 27, 32; 40, 43 |
+| Mutants caught, all and control | 85%, 70% | 87% and 90% (`acq_sweep`, 26 of 30 and 18 of 20, its own bench alone), 87% and 80% (`hilsar_acq`, 26 of 30 and 16 of 20) | 87% and 80% on the patched RTL, the same draw and survivors | top 28 of 30 and 17 of 20 with the extra bench (26 of 30 by the locked bench alone); partition 25 of 30 and 18 of 20 (24 of 30 alone), **open** | 23 to 33; 40, 43 |
+| Bench from three random starts and from all ones, both netlists | pass | pass | pass, twelve runs | pass, both levels | gatesim, 23, 24, 27, 32; 40, 43 |
+| Isolation with VDD_SW off, four-state | no unknown | none on the RTL and on the final netlists | none on the patched RTL and the final netlists | none on the RTL and the final netlists | `make test-iso`, `make test-iso-netlist`, `make eco1-test-iso`, `make eco1-test-iso-netlist`; 40, 43 |
+| No control output unknown after reset | none | none (RTL) | none (patched RTL) | none (RTL) | `make test-xreset`, `make eco1-test-xreset`; 40, 43 |
+| Memory BIST, all ten macros, final netlists | pass | pass in 2,575 cycles; planted faults in COEF A and SNAP 0 reported with their own macro and address | pass, with the planted faults | pass, with the planted faults | `make test-bist-netlist`, `make eco1-test-bist-netlist`; 40, 43 |
+| Scan shift through all eight chains, final netlists | no wrong bit | 0 wrong or unknown bits | 0, chains of 907, 907, 901 and 134 flops in the top | 0 wrong or unknown bits, chains of 905, 905, 905 and 134 flops in the top | `make test-scan-shift`, `make eco1-test-scan-shift`; 40, 43 |
+| Kit SRAMs in the merged GDS | the kit's layout | all four masters equal on every layer | equal | equal | `make test-kit-macros`, `make eco1-test-kit-macros`; 40, 43 |
+| Hand-off UPF on the final netlists | every name found | 166 clamps for 166 outputs and the enable found | the same | 166 clamps for 166 outputs and the enable found | `make test-upf`, `make eco1-test-upf`; 40, 43 |
+| Hand-off SDC against the sign-off, every mode | 10 ps | within 1.1 ps in every mode (setup at slow, hold at fast) | within 1.1 ps in every mode | within 1.6 ps in every mode | `make test-handoff-sdc`; 40, 43 |
+| ECO: cells moved, added and removed, nets rerouted | 0, 319, 447, 1,232 (the ECO's goals) | not applicable | 0, 283, 116, 826 | not applicable, a full layout | 27, 28, 31 to 33, 36; 40, 43 |
 
 ## Targets of release 1.2
 
