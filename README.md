@@ -244,8 +244,8 @@ versions are listed in `tools/README.rst`.
 bench, coverage and mutant checks of both levels, equivalence of the
 partition's placed netlist, the early constraint checks, the partition's
 floorplan and the isolation and reset checks. It passed in a clean clone
-with an empty HOME in 12.6 minutes at commit 25a603f (exit 0, the
-partition's mutant row open), and earlier in 13.4 minutes at release 1.1's
+with an empty HOME in 12.6 minutes at commit 25a603f and in 13.2
+minutes at commit ab94292 (exit 0, the partition's mutant row open), and earlier in 13.4 minutes at release 1.1's
 commit f04604f.
 
 `build/` is a link to a folder outside the checkout; a fresh clone creates
