@@ -244,12 +244,36 @@ module acq_apb (
 
   logic request_sync;
 
-  acq_sync2 #(.WIDTH(1), .RESET_VALUE(1'b0)) u_request_sync (
+  acq_sync2 #(.WIDTH(1), .RESET_VALUE(1'b1)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
+
+  // Core-in-reset flag, followed through its rise and fall
+  logic flag_seen;
+  logic flag_risen;
+  logic bridge_ready;
+
+  acq_sync2 #(.WIDTH(1), .RESET_VALUE(1'b0)) u_flag_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_in_reset),
+    .q     (flag_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_risen <= 1'b0;
+    end else if (flag_seen) begin
+      flag_risen <= 1'b1;
+    end
+  end
+
+  // The APB half ends its access and drops its request in the edge that
+  // first sees the flag, so the request is low before the flag falls.
+  assign bridge_ready = flag_risen & ~flag_seen;
 
   typedef enum logic [1:0] {
     CORE_IDLE,
@@ -260,8 +284,9 @@ module acq_apb (
   core_state_t core_state;
   logic        request_seen_low;
 
-  // A request is taken only after it was seen low, after reset too, so that
-  // a request left high across a core reset is never executed.
+  // A request is taken only after it was seen low once the flag has risen
+  // and fallen again after the reset, so that a request that the APB half
+  // ends with PSLVERR for this reset is never executed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state       <= CORE_IDLE;
@@ -274,7 +299,7 @@ module acq_apb (
       case (core_state)
         CORE_IDLE: begin
           if (!request_sync) begin
-            request_seen_low <= 1'b1;
+            request_seen_low <= bridge_ready;
           end else if (request_seen_low) begin
             request_seen_low <= 1'b0;
             core_busy        <= 1'b1;

@@ -69,11 +69,44 @@ module acq_live_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    east_i <= in_i;
-    east_q <= in_q;
-    out_i  <= east_i;
-    out_q  <= east_q;
+  // The sample registers load only with a valid sample, so that the ports
+  // read 0 from reset until the first output sample and never show the
+  // unloaded registers ahead of them.
+  logic east_clk;
+  logic out_clk;
+
+  acq_clock_gate u_east_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .clk_gated (east_clk)
+  );
+
+  always_ff @(posedge east_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_i <= '0;
+      east_q <= '0;
+    end else begin
+      east_i <= in_i;
+      east_q <= in_q;
+    end
+  end
+
+  acq_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (east_valid),
+    .scan_en   (scan_en),
+    .clk_gated (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= east_i;
+      out_q <= east_q;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -13,6 +13,7 @@ module acq_mbist
   input  logic                    start_apb,
   input  logic                    start_pin_sync,
   input  logic                    sweep_busy,
+  input  logic                    sweep_start_taken,
   input  logic                    domain_ready,
 
   // Command to every wrapper
@@ -53,6 +54,7 @@ module acq_mbist
 
   logic pin_previous;
   logic pin_rise;
+  logic pin_refused;
   logic start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,14 +65,17 @@ module acq_mbist
     end
   end
 
-  assign pin_rise = start_pin_sync & ~pin_previous;
-  assign start    = ~busy & (start_apb | (pin_rise & ~sweep_busy));
+  // A pin edge in the cycle that takes a sweep start is refused too, since
+  // sweep_busy rises only after that cycle.
+  assign pin_rise    = start_pin_sync & ~pin_previous;
+  assign pin_refused = pin_rise & (sweep_busy | sweep_start_taken);
+  assign start       = ~busy & (start_apb | (pin_rise & ~pin_refused));
 
   logic refused_clk;
 
   acq_clock_gate u_refused_gate (
     .clk       (clk),
-    .enable    (pin_rise && sweep_busy && refused_count != 8'hFF),
+    .enable    (pin_refused && refused_count != 8'hFF),
     .scan_en   (scan_en),
     .clk_gated (refused_clk)
   );
@@ -339,8 +344,11 @@ module acq_mbist
         fail_map <= fail_map | fail_masked;
       end
 
+      // A domain lost in the last cycle marks the macros not tested in the
+      // same edge, so the loss counts here directly.
       if (state == BIST_DRAIN && drain_count == 4'd0) begin
-        fail <= (fail_map != '0) | (untested_map != '0) | (fail_masked != '0);
+        fail <= (fail_map != '0) | (untested_map != '0) | (fail_masked != '0)
+              | (sweep_tested & ~domain_ready);
       end
     end
   end

@@ -104,6 +104,7 @@ module acq_regfile
   // Memory BIST
   output logic        bist_start,
   output logic        sweep_busy,
+  output logic        sweep_start_taken,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -211,18 +212,28 @@ module acq_regfile
   end
 
   // The seed is loaded only while the domain is up, so that it survives a
-  // power-down of the sweep.
+  // power-down of the sweep. An abort, and a sweep that ends without a
+  // result, clear it at once in any domain state. The partition's seed is
+  // then not taken again until the partition has cleared it too.
   logic seed_clk;
+  logic seed_clear;
+  logic seed_stale;
 
   acq_clock_gate u_seed_gate (
     .clk       (clk),
-    .enable    (domain_ready),
+    .enable    (domain_ready | seed_clear),
     .scan_en   (scan_en),
     .clk_gated (seed_clk)
   );
 
   always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
+      seed_valid_q <= 1'b0;
+      seed_index_q <= '0;
+      seed_set     <= '0;
+      seed_step    <= '0;
+      seed_score_q <= '0;
+    end else if (seed_clear || (seed_stale && seed_valid_in)) begin
       seed_valid_q <= 1'b0;
       seed_index_q <= '0;
       seed_set     <= '0;
@@ -290,11 +301,12 @@ module acq_regfile
   assign sweep_busy = (sweep_state != SWEEP_IDLE) | cfg_busy_q;
 
   // The partition clears its replay count only when it starts the sweep,
-  // after the capture, so the last sweep's count is hidden until then.
+  // after the capture, so the last sweep's count is hidden from the start
+  // command until then, also after an abort in the capture.
   logic [7:0] replays_this_sweep;
+  logic       replays_hidden;
 
-  assign replays_this_sweep = (sweep_state == SWEEP_CAPTURE || sweep_state == SWEEP_START)
-                            ? 8'd0 : cfg_replay_q;
+  assign replays_this_sweep = replays_hidden ? 8'd0 : cfg_replay_q;
 
   // Bits above the addressed macro's width read as 0.
   logic [63:0] mem_mask;
@@ -809,6 +821,12 @@ module acq_regfile
   // Commands
   // ==========================================================================
 
+  logic sweep_lost;
+
+  assign sweep_lost = (sweep_state != SWEEP_IDLE) & ~domain_ready;
+  assign seed_clear = sweep_lost
+                    | (write_ok & (select == SEL_SWEEP_CMD) & sweep_abort_cmd);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_state     <= SWEEP_IDLE;
@@ -819,6 +837,8 @@ module acq_regfile
       cfg_abort       <= 1'b0;
       seed_load       <= 1'b0;
       bist_start      <= 1'b0;
+      seed_stale      <= 1'b0;
+      replays_hidden  <= 1'b0;
     end else begin
       capture_request <= 1'b0;
       cfg_start       <= 1'b0;
@@ -837,7 +857,8 @@ module acq_regfile
 
         SWEEP_START: begin
           if (cfg_busy_q) begin
-            sweep_state <= SWEEP_RUN;
+            replays_hidden <= 1'b0;
+            sweep_state    <= SWEEP_RUN;
           end
         end
 
@@ -854,9 +875,16 @@ module acq_regfile
       endcase
 
       // A sweep whose domain goes down ends without a result.
-      if (sweep_state != SWEEP_IDLE && !domain_ready) begin
+      if (sweep_lost) begin
         sweep_state <= SWEEP_IDLE;
         sweep_done  <= 1'b0;
+        seed_check  <= 1'b0;
+      end
+
+      if (seed_clear) begin
+        seed_stale <= 1'b1;
+      end else if (domain_ready && !seed_valid_in) begin
+        seed_stale <= 1'b0;
       end
 
       if (seed_check && seed_auto && seed_valid_q) begin
@@ -867,10 +895,12 @@ module acq_regfile
         if (sweep_abort_cmd) begin
           cfg_abort   <= 1'b1;
           sweep_done  <= 1'b0;
+          seed_check  <= 1'b0;
           sweep_state <= SWEEP_IDLE;
         end else if (sweep_start_cmd) begin
           capture_request <= 1'b1;
           sweep_done      <= 1'b0;
+          replays_hidden  <= 1'b1;
           sweep_state     <= SWEEP_CAPTURE;
         end
       end
@@ -896,6 +926,7 @@ module acq_regfile
   logic sweep_cycles_clk;
 
   assign sweep_start_write  = write_ok & (select == SEL_SWEEP_CMD) & sweep_start_cmd;
+  assign sweep_start_taken  = sweep_start_write;
   assign capture_count_load = sweep_start_write | ((sweep_state == SWEEP_CAPTURE) & cap_valid);
   assign sweep_cycles_load  = sweep_start_write
                             | ((sweep_state != SWEEP_IDLE) & (sweep_cycles != 24'hFF_FFFF));

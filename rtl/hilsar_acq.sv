@@ -188,6 +188,7 @@ module hilsar_acq
   // BIST
   logic        bist_start;
   logic        sweep_busy;
+  logic        sweep_start_taken;
   logic        bist_busy;
   logic        bist_done;
   logic        bist_fail;
@@ -279,6 +280,7 @@ module hilsar_acq
     .off_ok             (off_ok),
     .bist_start         (bist_start),
     .sweep_busy         (sweep_busy),
+    .sweep_start_taken  (sweep_start_taken),
     .bist_busy          (bist_busy),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
@@ -545,32 +547,33 @@ module hilsar_acq
   );
 
   acq_mbist u_mbist (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (test_scan_en),
-    .start_apb      (bist_start),
-    .start_pin_sync (bist_start_sync),
-    .sweep_busy     (sweep_busy),
-    .domain_ready   (domain_ready),
-    .bist_en        (bist_en),
-    .bist_men       (bist_men),
-    .bist_wen       (bist_wen),
-    .bist_ren       (bist_ren),
-    .bist_addr      (bist_addr),
-    .bist_data      (bist_data),
-    .bist_cmp       (bist_cmp),
-    .fail_top       (bist_fail_top),
-    .fail_sweep     (bist_fail_sweep),
-    .busy           (bist_busy),
-    .done           (bist_done),
-    .fail           (bist_fail),
-    .fail_map       (bist_fail_map),
-    .untested_map   (bist_untested_map),
-    .first_valid    (bist_first_valid),
-    .first_macro    (bist_first_macro),
-    .first_addr     (bist_first_addr),
-    .first_element  (bist_first_element),
-    .refused_count  (bist_refused)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (test_scan_en),
+    .start_apb         (bist_start),
+    .start_pin_sync    (bist_start_sync),
+    .sweep_busy        (sweep_busy),
+    .sweep_start_taken (sweep_start_taken),
+    .domain_ready      (domain_ready),
+    .bist_en           (bist_en),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_data         (bist_data),
+    .bist_cmp          (bist_cmp),
+    .fail_top          (bist_fail_top),
+    .fail_sweep        (bist_fail_sweep),
+    .busy              (bist_busy),
+    .done              (bist_done),
+    .fail              (bist_fail),
+    .fail_map          (bist_fail_map),
+    .untested_map      (bist_untested_map),
+    .first_valid       (bist_first_valid),
+    .first_macro       (bist_first_macro),
+    .first_addr        (bist_first_addr),
+    .first_element     (bist_first_element),
+    .refused_count     (bist_refused)
   );
 
   assign test_bist_done = bist_done;

@@ -181,8 +181,8 @@ reason = "scan output of the apb_pclk chain, which is used only in shift mode"
 # APB bridge, four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_apb.ack", "u_apb.core_busy"]
-reason = "request, acknowledge and core busy level of the four-phase bridge, each into a two-flop synchronizer"
+from   = ["u_apb.request", "u_apb.ack", "u_apb.core_busy", "u_apb.u_core_reset_sync.q"]
+reason = "request, acknowledge and core busy level of the four-phase bridge, and the core-in-reset flag that the core half follows after its reset, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
