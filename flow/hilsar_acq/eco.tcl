@@ -60,16 +60,26 @@ puts "ECO: $sram_misses SRAM and port register inputs under their hold margin"
 if {$setup < $setup_margin || $hold < 0.0 || $sram_misses > 0 || $branch_late} {
     remove_fillers
     global_route -start_incremental
+    # Each delay cell starts as the longest and steps down while it makes
+    # the partition later than the limit allows.
+    set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
     set delay_cells 0
     while {$branch_late && $delay_cells < 4} {
         set gate [partition_clock_gate $sweep]
         set box [$gate getBBox]
         set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 5.0}]]
         incr delay_cells
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [$gate getName]/CLK] \
-            -location $location -buffer_name switched_clock_delay_$delay_cells \
-            -net_name switched_clock_delay_$delay_cells
+        set delay [insert_buffer -buffer_cell [lindex $delay_masters 0] \
+            -load_pins [get_pins [$gate getName]/CLK] -location $location \
+            -buffer_name switched_clock_delay_$delay_cells -net_name switched_clock_delay_$delay_cells]
         set mismatch [partition_mismatch $sweep $insertion]
+        foreach master [lrange $delay_masters 1 end] {
+            if {$mismatch <= $balance_limit} {
+                break
+            }
+            replace_cell $delay $master
+            set mismatch [partition_mismatch $sweep $insertion]
+        }
         set branch_late [expr {$mismatch < -$balance_limit}]
     }
     repair_setup
