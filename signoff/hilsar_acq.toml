@@ -212,10 +212,13 @@ reason = "the slave starts a transfer on the registered PSEL and holds PREADY lo
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# Read data of refused transfers, and SRAM reads cut by a BIST start from
-# the pin
+# Read data of refused transfers, SRAM reads cut by a BIST start from the
+# pin, core resets in mid-write, BIST against sweep starts, results of
+# sweeps and BIST runs that lose the switched domain, and outputs in reset
 [[extra_bench]]
 top      = "tb_hilsar_acq_extra"
 files    = ["tests/extra/tb_hilsar_acq_extra.sv"]
 inc      = ["tb"]
-plusargs = ["+test=refused_read", "+test=bist_cut"]
+plusargs = ["+test=refused_read", "+test=bist_cut", "+test=apb_reset_cut",
+            "+test=bist_sweep_same_cycle", "+test=seed_late_loss", "+test=seed_cancel",
+            "+test=replays_abort", "+test=bist_late_loss", "+test=out_reset"]
