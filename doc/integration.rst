@@ -742,10 +742,11 @@ A run goes as follows.
    ``BIST_FIRST`` (0x07C) for the first failing SRAM, address and element.
 5. Reload the coefficients, which BIST overwrites.
 
-A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, on the final netlists
-of the clean build (``make test-bist-netlist``). The same count holds in
-its four runs, a clean one and three with faults planted in a top macro, a
-partition macro and both.
+A run takes 2,575 ``clk`` cycles, 18.4 us at 140 MHz, from the last ``clk``
+edge that samples ``test_bist_start`` low to the first that samples
+``test_bist_done`` high, on the final netlists of the clean build
+(``make test-bist-netlist``). The same count holds in its four runs, a clean
+one and three with faults planted in a top macro, a partition macro and both.
 
 8 Checks for the Chip
 =====================

@@ -405,12 +405,18 @@ the cycle in which the core samples it (Section 2.1).
        ``SWEEP_STATUS.busy`` and ``STATUS.sweep_busy`` fall, SWEEP_CYCLES
        stops
      - P + 8,225 + 8,209 (R - 1) + N
+   * - Seed load pending with ``CTRL.seed_auto``
+     - Inside the live path
+     - P + 8,227 + 8,209 (R - 1) + N
+
+A strobe in the cycle in which the seed load becomes pending takes the seed.
 
 ``test_bist_start`` and ``rail_pwr_good`` each pass a two-flop synchronizer
 on ``clk``. A level that the pin holds at the rising edge ending cycle x
 reaches the logic in cycle x + 2, where a rising edge of ``test_bist_start``
-is refused if ``SWEEP_STATUS.busy`` is 1 in that cycle. A low power-good
-takes the switched domain out of ready in cycle x + 3.
+is refused if ``SWEEP_STATUS.busy`` is 1 in that cycle or a
+``SWEEP_CMD.start`` is taken in it. A low power-good takes the switched
+domain out of ready in cycle x + 3.
 
 2 APB Access
 ============
@@ -418,11 +424,12 @@ takes the switched domain out of ready in cycle x + 3.
 2.1 Transfers
 -------------
 
-The slave follows APB3. The registers are 32 bits wide and only whole-word
-accesses exist. Each access crosses to the register file on ``clk`` through a
-four-phase request and acknowledge bridge, and ``apb_pready`` is low for at
-least one wait state and rises when the core answers. ``apb_pslverr`` is 1 in
-the following cases, and the access then has no effect:
+The slave follows APB3, and ``apb_pclk`` may stop between transfers. The
+registers are 32 bits wide and only whole-word accesses exist. Each access
+crosses to the register file on ``clk`` through a four-phase request and
+acknowledge bridge, and ``apb_pready`` is low for at least one wait state and
+rises when the core answers. ``apb_pslverr`` is 1 in the following cases, and
+the access then has no effect:
 
 - an address outside the register map,
 - a write to a read-only register,
@@ -453,7 +460,9 @@ once in full or not at all, whatever the resets do.
 4. A core-in-reset flag is set at once by the core's reset and cleared on
    an ``apb_pclk`` edge after that reset ends. Two more ``apb_pclk`` flops
    follow it, and both of its edges are synchronized before APB logic reads
-   it. An access that finds it set ends once with PSLVERR.
+   it. An access that finds it set ends once with PSLVERR. After its reset
+   the core half takes a request only once it has seen the flag rise and
+   fall and then the request low, so such an access is never executed.
 5. An access whose request the core half has sampled completes in the core,
    even if ``apb_presetn`` asserts afterwards.
 
@@ -840,7 +849,9 @@ fields control is given in the specification, Section 5.
      - ``index``
      - Index of the best hypothesis. The seed registers keep their values
        while the switched domain is not ready, and follow the partition
-       again, cleared, once it is ready
+       again, cleared, once it is ready. ``SWEEP_CMD.abort`` and a sweep
+       that ends without a result clear them also while the domain is not
+       ready
    * -
      - 13:8
      - ``set``
@@ -1054,6 +1065,10 @@ or resource, and their outcomes, are listed below.
      - Refused with PSLVERR, the sweep or the run goes on
    * - Rising edge of ``test_bist_start`` during a sweep
      - Ignored, and ``BIST_STATUS.refused`` counts it
+   * - Rising edge of ``test_bist_start`` in the cycle in which
+       ``SWEEP_CMD.start`` is taken
+     - The sweep starts, and the edge is ignored and counted in
+       ``BIST_STATUS.refused``
    * - Rising edge of ``test_bist_start`` while BIST runs
      - Ignored and not counted
    * - ``test_bist_start`` and ``BIST_CMD.start`` in the same cycle
@@ -1079,8 +1094,10 @@ or resource, and their outcomes, are listed below.
    * - ``rail_pwr_good`` falls during a sweep
      - The sweep ends without a result if the switched domain leaves ready
        before the cycle in which ``SWEEP_STATUS.done`` would rise
-       (Section 1.3). Leaving ready in that cycle or later keeps the result,
-       and the seed registers keep the seed until the domain is ready again
+       (Section 1.3). Without a result, ``SEED_INFO.valid`` reads 0, also
+       for a seed of an earlier sweep. Leaving ready in that cycle or later
+       keeps the result, and the seed registers keep the seed until the
+       domain is ready again
    * - SWEEP_COUNT, SWEEP_STEP0, SWEEP_STEP_INC or SWEEP_SET written during a
        sweep
      - The sweep takes the values that the registers hold in cycle P + 3 of
@@ -1089,8 +1106,9 @@ or resource, and their outcomes, are listed below.
        no seed, and a count above 256 is taken as 256. Later writes apply to
        the next sweep
    * - Live path during BIST
-     - Its coefficient reads are blocked, and its output samples are not
-       valid until the coefficients are reloaded
+     - Its coefficient reads are blocked. Output samples keep
+       ``out_valid``, and their values are undefined from the run's start
+       until a refill after the coefficients are reloaded
    * - LOCK_CFG written while a lock block is open, locked or not
      - Each block's decision uses ``threshold`` and ``hysteresis`` as
        LOCK_CFG holds them in cycle P + 10 for the block's last on-time
@@ -1130,6 +1148,11 @@ each reset does inside the block.
        acknowledge had already reached the APB half, and with PSLVERR
        otherwise. A register that it wrote returns to its reset value, and
        an SRAM word is undefined like all others
+   * - ``rst_n`` rises a second time less than three ``apb_pclk`` cycles
+       after it first rose
+     - An access in progress may end with PSLVERR and still be executed
+       once, because the core half can take the flag of the first reset
+       for that of the second
    * - APB access whose setup phase is in the first or second ``apb_pclk``
        cycle after ``rst_n`` rises
      - May end with PSLVERR, because the core-in-reset flag is released through
@@ -1155,7 +1178,8 @@ each reset does inside the block.
    * - Switched domain not ready (rail state other than ON)
      - MEM_CMD access to index 2 to 9 or 15 and ``SWEEP_CMD.start`` are
        refused with PSLVERR, and BIST marks the eight partition macros not
-       tested. The seed registers keep their values
+       tested. The seed registers keep their values, except as SEED_INFO
+       says
    * - First access after the switched domain becomes ready
      - Served. The partition leaves its reset one cycle before
        ``STATUS.domain_ready`` rises

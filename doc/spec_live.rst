@@ -75,10 +75,10 @@ of the window.
 
 A sample is accepted when ``in_valid`` is high at least four cycles after the
 previous accepted sample. Any other sample is dropped and sets
-``STATUS.overrun``. The spacing check and the sweep's capture take every
-sample on the port. The timing NCO and the interpolator take an accepted
-sample in cycle P + 1 from the input register, if ``CTRL.live_en`` is 1 in
-cycle P.
+``STATUS.overrun``. The spacing check takes every sample on the port, and
+the sweep's capture every accepted sample, whatever ``CTRL.live_en``. The
+timing NCO and the interpolator take an accepted sample in cycle P + 1 from
+the input register, if ``CTRL.live_en`` is 1 in cycle P.
 
 5.3 Timing NCO
 --------------
@@ -216,9 +216,10 @@ P + 9 for that sample, and a block's value is formed and judged with the w,
 ``threshold`` and ``hysteresis`` held in cycle P + 10 for its last on-time
 sample. ``LIVE_MON`` and ``live_lock`` change in cycle P + 11, and
 ``rail_lock`` follows ``live_lock`` one cycle later (P + 12). A restart
-clears the running block and the lock in its first cycle, so ``live_lock``
-is 0 from the next cycle and ``rail_lock`` one cycle after that, and no
-block ends while the restart lasts. ``rst_n`` clears both at once.
+clears the running block and the lock in its first cycle and keeps
+``LIVE_MON[15:0]``, so ``live_lock`` is 0 from the next cycle and
+``rail_lock`` one cycle after that, and no block ends while the restart
+lasts. ``rst_n`` clears both at once.
 
 A block of 2\ :sup:`w` symbols has a value between -4,096 and 4,096, so a
 ``threshold`` above 4,096 never gives a lock from such blocks. A window
@@ -238,16 +239,20 @@ writing ``hysteresis`` and reading it back.
 
 A seed load (``SEED_CMD.load``, or ``CTRL.seed_auto`` at the end of a sweep)
 becomes pending. It takes effect at the end of the next cycle in which
-``out_valid`` and ``out_strobe`` are both high. From the next cycle on the
-timing NCO uses the seed's rate word and the next accepted sample starts a
-refill with the seed's set, and ``LIVE_STEP`` and ``LIVE_SET`` read back the
-seed's values. The PI filter's integrator is cleared in that cycle, and the
-correction of the on-time symbol that marked the boundary is dropped. The
-FLL and the timing phase are kept. Rate words below 1.0, written or seeded,
-are stored as 1.0.
+``out_valid`` and ``out_strobe`` are both high. A pending load keeps the
+seed's values from the cycle of the load, even if the seed is cleared before
+it takes effect. From the next cycle on the timing NCO uses the seed's rate
+word and the next accepted sample starts a refill with the seed's set, and
+``LIVE_STEP`` and ``LIVE_SET`` read back the seed's values. The correction
+of the on-time symbol that marked the boundary is dropped. The PI filter's
+integrator is cleared in the cycle after the boundary, after that symbol's
+error has entered it, and is 0 from the cycle after that. The FLL and the
+timing phase are kept. Rate words below 1.0, written or seeded, are stored
+as 1.0.
 
 While ``CTRL.live_en`` is 0, the live path is held in restart from the
-following cycle on. Samples are not taken, the pipeline empties, and every
+following cycle on. Samples are not taken. Output samples end with the
+restart's first cycle, and the interpolants behind them are discarded. Every
 state named in this section returns to its start value. A pending seed then
 takes effect at once, and a pending bank swap takes place at once.
 
@@ -300,6 +305,12 @@ whose closing sample arrives from port cycle P + 7 on. The mu of an interpolant 
 B + 2 for the sample B before its closing sample, and the Horner steps run in
 cycles B + 2 to B + 4, so the weights are ready when the closing sample is
 taken in cycle B + 5 at the earliest.
+
+Each stage uses ``LIVE_GAIN``, ``CTRL.loop_en``, ``CTRL.fll_en``,
+``LIVE_STEP`` and ``LIVE_SET`` as held in its own cycle: the timing NCO's
+rate word and the refill's set in P + 1, ``kp_shift``, ``ki_shift`` and
+``loop_en`` in P + 10 (``loop_en`` also in P + 11), and the FLL's shifts and
+``fll_en`` in P + 11.
 
 5.12 Lanes and Score
 --------------------
@@ -396,10 +407,12 @@ The model was run on synthetic snapshots of QPSK with raised-cosine pulses
 (roll-off 0.2 and 0.35) at rate words 1.25, 2.37, 3.1, 5.5 and 9.0, with a
 carrier of 0.001 cycle per input sample, which the lanes do not remove, and
 white noise over the whole sampled band. The sweep had 256 hypotheses from
-rate word 1.0 in steps of 0.034 (up to 9.67), set 0 and kp = 2, ki = 8. A
-pick counts as right when it is the hypothesis nearest the true rate or one
-of its neighbours. The results of two snapshots per rate and roll-off are
-listed below.
+rate word 1.0 in steps of 0.034 (up to 9.67), set 0 and kp = 2, ki = 8. The
+snapshots have a QPSK amplitude of about 500 in I and in Q. The lanes' loop
+gain grows with the square of the amplitude, so ``SWEEP_SET.kp_shift`` and
+``ki_shift`` are chosen for the input level. A pick counts as right when it
+is the hypothesis nearest the true rate or one of its neighbours. The results
+of two snapshots per rate and roll-off are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -336,7 +336,8 @@ must fit in the remaining 108 cycles of the replay period, and are planned at
 
 Memory BIST runs ten operations on each of 256 addresses, 2,560 operation
 cycles. With an idle cycle on each side of the BIST enable and the fail
-flags' fixed latency it takes 2,571 cycles from the start to done
+flags' fixed latency it takes 2,571 cycles from the cycle in which
+``BIST_STATUS.busy`` rises to the cycle in which ``test_bist_done`` rises
 (18.4 us).
 
 8 Timing Plan
@@ -380,17 +381,17 @@ slowest case.
      - -0.030
    * - Margin with the macro and the register clocked together
      - 0.779
-   * - Macro clock pin tapped from the tree 0.5 ns early
-     - +0.500
+   * - Macro clock pin tapped from the tree 1.0 ns early
+     - +1.000
    * - Margin
-     - 1.279
+     - 1.779
 
 At the fastest clock-to-output the margin grows by 0.44 ns. A margin under
 1 ns leaves no room for a gate or a long wire, which is why the read register
-sits beside the pins. Each macro's clock pin is therefore tapped about 0.5 ns
+sits beside the pins. Each macro's clock pin is therefore tapped about 1.0 ns
 ahead of the registers around it. The paths into the macro lose that time
 but start at registers and keep more than 4 ns of slack. Hold into the
-macro's inputs, up to about 1 ns at the slow corner, then needs about 0.5 ns
+macro's inputs, up to about 1 ns at the slow corner, then needs about 1.0 ns
 less delay.
 
 8.3 Port Budgets
@@ -490,8 +491,8 @@ machine. Its states and their outputs are listed below.
      - asserted
      - stopped
      - 0
-     - 1 from the cycle after entry from DOWN, as long as ``pd_req`` and
-       power-good have stayed high since
+     - In OFF after an entry from DOWN, follows ``pd_req`` one cycle later
+       until power-good falls
    * - WAKE
      - 1
      - engaged
@@ -736,6 +737,9 @@ synchronized ``test_bist_start``. A start during a sweep is refused, and so
 is a sweep start during a run. If the switched domain is not ready at the
 start, its eight macros are skipped and marked not tested. If it leaves the
 ready state at any time during the run, all eight are marked not tested.
+The domain counts as ready at the start if it is ready in the cycle in which
+the run starts, and it leaves during the run if it is not ready in any later
+cycle before ``test_bist_done`` rises.
 ``test_bist_done`` rises at the end and stays high until the next start.
 ``test_bist_fail`` is high with it if any macro failed or was not tested.
 BIST overwrites all macros, and software reloads the coefficients after it.
