@@ -110,11 +110,16 @@ set balance_limit 0.15
 # The port budgets count from the mean clock arrival. Alone the top's mean
 # is that of its own registers, but in the chip it is the mean of both
 # levels, which may lie up to 0.6 times the balance limit away. The
-# registers behind the sample inputs and the sample outputs, whose minimum
-# delays are zero, therefore keep the SRAM inputs' hold margin. An output
-# is delayed at the input of its port buffer.
+# registers behind the sample inputs, whose minimum delays are zero,
+# therefore keep the SRAM inputs' hold margin. The sample outputs keep
+# 0.2 ns, because the register that stands for the mean of both levels at
+# the slow corner can be a partition register that is 0.18 ns later than
+# that mean at the fast one. An output is delayed at the input of its port
+# buffer.
+set output_hold_margin 0.20
+
 proc port_hold_misses {} {
-    global sram_hold_margin
+    global sram_hold_margin output_hold_margin
     set misses {}
     foreach pin [get_fanout -from [get_ports in_*] -endpoints_only -flat] {
         set slack [get_property $pin slack_min]
@@ -124,7 +129,7 @@ proc port_hold_misses {} {
     }
     foreach port [get_ports out_*] {
         set slack [get_property $port slack_min]
-        if {$slack eq "" || $slack >= $sram_hold_margin} {
+        if {$slack eq "" || $slack >= $output_hold_margin} {
             continue
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
