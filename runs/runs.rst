@@ -522,3 +522,53 @@ ones.
      - 0 (deck)
      - 53.3%
      - 37_release_1_2.rst
+   * - 45
+     - ``acq_sweep``, whole, working build of 2b26319
+     - SIGNOFF OPEN (mutants)
+     - +0.481
+     - 0
+     - +0.022
+     - 0
+     - 0 (deck)
+     - 55.0%
+     - 45_rtl_faults.rst
+   * - 46
+     - ``hilsar_acq``, whole, working build of 16d0688
+     - stopped in drc, lvs error
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 53.5%
+     - 45_rtl_faults.rst
+   * - 47
+     - ``acq_sweep``, clean clone of 16d0688, ``--record``
+     - SIGNOFF OPEN (mutants)
+     - +0.481
+     - 0
+     - +0.022
+     - 0
+     - 0 (deck)
+     - 55.0%
+     - 45_rtl_faults.rst
+   * - 48
+     - ``hilsar_acq``, the same clone
+     - SIGNOFF OPEN (levels)
+     - +0.543
+     - 0
+     - +0.054
+     - 0
+     - 0 (deck)
+     - 53.5%
+     - 45_rtl_faults.rst
+   * - 49
+     - ``hilsar_acq``, the same clone at a813c23, ``--record``
+     - SIGNOFF OPEN (levels)
+     - +0.563
+     - 0
+     - +0.053
+     - 0
+     - 0 (deck)
+     - 53.5%
+     - 45_rtl_faults.rst
