@@ -221,4 +221,5 @@ files    = ["tests/extra/tb_hilsar_acq_extra.sv"]
 inc      = ["tb"]
 plusargs = ["+test=refused_read", "+test=bist_cut", "+test=apb_reset_cut",
             "+test=bist_sweep_same_cycle", "+test=seed_late_loss", "+test=seed_cancel",
-            "+test=replays_abort", "+test=bist_late_loss", "+test=out_reset"]
+            "+test=replays_abort", "+test=bist_late_loss", "+test=out_reset",
+            "+test=seed_load_last", "+test=seed_load_lost", "+test=seed_auto_abort"]

@@ -937,6 +937,282 @@ module tb_hilsar_acq_extra;
     reset_after_samples(5);
   endtask
 
+  // ==========================================================================
+  // Seed loads against the clearing of the seed
+  // ==========================================================================
+
+  // A taken load sets the seed's values from its own cycle, even if the
+  // seed clears in the next (Specification, section 5.10). Each test steps
+  // the execute cycle of one write across the event that clears the seed.
+  localparam logic [31:0] SINGLE_SWEEP_SET = 32'h00A6_0000 | PLAIN_SET;
+  localparam logic [31:0] OLD_LIVE_STEP    = 32'h0300_0000;
+  localparam logic [31:0] OLD_LIVE_SET     = 32'd9;
+  localparam int          LOAD_OFFSETS     = 5;
+
+  // Cycles from a setup phase begun at a planned edge to the cycle in which
+  // the register file executes the write, as the RTL gives it. The value
+  // only centers the offsets, and no outcome is judged by it.
+  localparam int WRITE_LEAD = 11;
+
+  task automatic configure_single_sweep();
+    for (int order = 0; order < 4; order++)
+      mem_write(MEM_ALL_LANES, PLAIN_SET * 4 + order, plain_word(order));
+    reg_write(SWEEP_COUNT, 32'd1);
+    reg_write(SWEEP_STEP0, SEED_RATE);
+    reg_write(SWEEP_STEP_INC, 32'h0);
+    reg_write(SWEEP_SET, SINGLE_SWEEP_SET);
+  endtask
+
+  task automatic expect_seed_present(input string what);
+    expect_register(what, "SEED_INFO", SEED_INFO, PLAIN_SEED_INFO);
+    expect_register(what, "SEED_STEP", SEED_STEP, SEED_RATE);
+  endtask
+
+  task automatic write_old_live();
+    reg_write(LIVE_STEP, OLD_LIVE_STEP);
+    reg_write(LIVE_SET, OLD_LIVE_SET);
+  endtask
+
+  // Called at a falling apb_pclk edge. Finds the first falling edge in
+  // cycle earliest or later that lies in the phase window of
+  // align_to_clk(1.0), where the bridge's latency is the same for every
+  // edge. Both clocks keep exact periods, so the edge follows from them.
+  task automatic plan_write_edge(input longint earliest, output int edges,
+                                 output longint edge_cycle);
+    longint clk_ps;
+    longint pclk_ps;
+    longint lag_ps;
+    longint phase_ps;
+    longint start;
+
+    clk_ps  = longint'(clk_half_ns * 2000.0);
+    pclk_ps = longint'(pclk_half_ns * 2000.0);
+    lag_ps  = longint'(($realtime - clk_rise_time) * 1000.0);
+    start   = cycle;
+    edges   = 0;
+    do begin
+      edges++;
+      edge_cycle = start + (lag_ps + edges * pclk_ps) / clk_ps;
+      phase_ps   = (lag_ps + edges * pclk_ps) % clk_ps;
+    end while (edge_cycle < earliest || phase_ps < 1000 || phase_ps >= 1000 + clk_ps / 4);
+  endtask
+
+  task automatic planned_write(input logic [11:0] address, input logic [31:0] data,
+                               input int edges, input longint edge_cycle);
+    repeat (edges) @(negedge apb_pclk);
+    expect_equal("cycle of the planned setup phase", cycle, edge_cycle);
+    apb_transfer(1'b1, address, data, 1'b1);
+  endtask
+
+  // Returns at the falling clk edge of cycle target
+  task automatic wait_for_cycle(input longint target);
+    expect_true($sformatf("cycle %0d already reached at cycle %0d", target, cycle),
+                cycle < target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic play_last_sample(input longint target);
+    wait_for_cycle(target - 1);
+    play_plain(1);
+    expect_equal("cycle of the last captured sample", last_sample_cycle, target);
+  endtask
+
+  // A refused load has no effect (Interface, sections 2.1 and 4)
+  task automatic expect_load_outcome(input string what, input bit refused);
+    if (refused) begin
+      expect_register({what, ", refused"}, "LIVE_STEP", LIVE_STEP, OLD_LIVE_STEP);
+      expect_register({what, ", refused"}, "LIVE_SET", LIVE_SET, OLD_LIVE_SET);
+    end
+    else begin
+      expect_register({what, ", taken"}, "LIVE_STEP", LIVE_STEP, SEED_RATE);
+      expect_register({what, ", taken"}, "LIVE_SET", LIVE_SET, PLAIN_SET);
+    end
+  endtask
+
+  // The offsets step one cycle at a time from early to late, so the early
+  // outcome must come first. Both outcomes show that one offset met the
+  // boundary cycle itself.
+  task automatic expect_boundary_crossed(input string what, input bit late [LOAD_OFFSETS],
+                                         input string early_name, input string late_name);
+    int early_count;
+    int late_count;
+
+    early_count = 0;
+    late_count  = 0;
+    for (int index = 0; index < LOAD_OFFSETS; index++) begin
+      if (late[index]) begin
+        late_count++;
+      end
+      else begin
+        early_count++;
+        expect_true($sformatf("%s: %s at offset %0d, after one %s", what, early_name, index,
+                              late_name), late_count == 0);
+      end
+    end
+    $display("%s: %0d offsets %s, %0d %s", what, early_count, early_name, late_count,
+             late_name);
+    expect_true($sformatf("%s: no offset %s", what, early_name), early_count > 0);
+    expect_true($sformatf("%s: no offset %s", what, late_name), late_count > 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Load against the end of a new capture
+  // --------------------------------------------------------------------------
+
+  // The start of a new sweep clears the seed in P + 7, so a load executed
+  // in P + 6 is the last one taken. Each sweep then completes and leaves
+  // the seed for the next offset.
+  task automatic test_seed_load_last();
+    int     edges;
+    longint edge_cycle;
+    longint target;
+    bit     refused [LOAD_OFFSETS];
+    string  what;
+
+    watchdog_cycles = 120_000;
+    power_on_reset();
+
+    // First seed
+    configure_single_sweep();
+    start_plain_sweep();
+    play_plain(2048);
+    reg_wait(SWEEP_STATUS, 32'h0000_0003, 32'h0000_0002, 10_000, "first sweep");
+
+    for (int index = 0; index < LOAD_OFFSETS; index++) begin
+      target = 6 + index - LOAD_OFFSETS / 2;
+      what   = $sformatf("seed load aimed at P + %0d", target);
+      expect_seed_present(what);
+      write_old_live();
+      start_plain_sweep();
+      play_plain(2047);
+
+      // Load against the last sample
+      @(negedge apb_pclk);
+      plan_write_edge(cycle + 24, edges, edge_cycle);
+      fork
+        planned_write(SEED_CMD, 32'h1, edges, edge_cycle);
+        play_last_sample(edge_cycle + WRITE_LEAD - target);
+      join
+      refused[index] = apb_last_error;
+      expect_load_outcome(what, refused[index]);
+
+      reg_wait(SWEEP_STATUS, 32'h0000_0003, 32'h0000_0002, 10_000, {what, ", sweep"});
+    end
+    expect_boundary_crossed("seed load at the end of a capture", refused, "taken",
+                            "refused");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Load against the loss of the domain in a capture
+  // --------------------------------------------------------------------------
+
+  // Power-good low at the edge ending cycle x takes the domain out of ready
+  // in x + 3. The capture then ends without a result, so a load executed
+  // in x + 3 is the last one taken.
+  task automatic test_seed_load_lost();
+    int     edges;
+    longint edge_cycle;
+    longint target;
+    bit     refused [LOAD_OFFSETS];
+    string  what;
+
+    watchdog_cycles = 110_000;
+    power_on_reset();
+
+    for (int index = 0; index < LOAD_OFFSETS; index++) begin
+      target = 3 + index - LOAD_OFFSETS / 2;
+      what   = $sformatf("seed load aimed at x + %0d", target);
+
+      // Seed, and a capture that waits
+      configure_single_sweep();
+      start_plain_sweep();
+      play_plain(2048);
+      reg_wait(SWEEP_STATUS, 32'h0000_0003, 32'h0000_0002, 10_000, {what, ", sweep ahead"});
+      expect_seed_present(what);
+      write_old_live();
+      start_plain_sweep();
+
+      // Load against power-good
+      @(negedge apb_pclk);
+      plan_write_edge(cycle + 24, edges, edge_cycle);
+      fork
+        planned_write(SEED_CMD, 32'h1, edges, edge_cycle);
+        begin
+          wait_for_cycle(edge_cycle + WRITE_LEAD - target);
+          rail_pwr_good = 1'b0;
+        end
+      join
+      refused[index] = apb_last_error;
+      expect_load_outcome(what, refused[index]);
+      expect_register(what, "SWEEP_STATUS", SWEEP_STATUS, 32'h0, 32'h0000_0007);
+      expect_register(what, "SEED_INFO", SEED_INFO, 32'h0);
+
+      rail_pwr_good = 1'b1;
+      wait_domain_ready();
+    end
+    expect_boundary_crossed("seed load against the domain leaving ready", refused, "taken",
+                            "refused");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Abort against the automatic load
+  // --------------------------------------------------------------------------
+
+  // With CTRL.seed_auto, an abort ahead of the cycle in which
+  // SWEEP_STATUS.done rises leaves no result and no load. One executed in
+  // that cycle or later finds the seed loaded. Either way the abort clears
+  // done and the seed.
+  task automatic test_seed_auto_abort();
+    int          edges;
+    longint      edge_cycle;
+    longint      target;
+    longint      done_after;
+    logic [31:0] step_seen;
+    logic [31:0] set_seen;
+    bit          loaded [LOAD_OFFSETS];
+    string       what;
+
+    watchdog_cycles = 110_000;
+    power_on_reset();
+    reg_write(CTRL, 32'h0000_0010);
+    configure_single_sweep();
+
+    for (int index = 0; index < LOAD_OFFSETS; index++) begin
+      write_old_live();
+      start_plain_sweep();
+      play_plain(2047);
+      done_after = sweep_done_cycle(1) - last_sample_cycle;
+      target     = done_after + index - LOAD_OFFSETS / 2;
+      what       = $sformatf("abort aimed at P + %0d, done in P + %0d", target, done_after);
+
+      // Abort against done
+      @(negedge apb_pclk);
+      plan_write_edge(cycle + done_after + 24, edges, edge_cycle);
+      fork
+        planned_write(SWEEP_CMD, 32'h2, edges, edge_cycle);
+        play_last_sample(edge_cycle + WRITE_LEAD - target);
+      join
+      check_count++;
+      if (apb_last_error)
+        fail($sformatf("%s: SWEEP_CMD.abort ended with PSLVERR", what));
+
+      // Either the old words or the seed's
+      reg_read(LIVE_STEP, step_seen);
+      reg_read(LIVE_SET, set_seen);
+      loaded[index] = (step_seen === SEED_RATE && set_seen === PLAIN_SET);
+      check_count++;
+      if (!loaded[index] && (step_seen !== OLD_LIVE_STEP || set_seen !== OLD_LIVE_SET))
+        fail({$sformatf("%s: LIVE_STEP 0x%08h and LIVE_SET %0d, ", what, step_seen, set_seen),
+              $sformatf("expected 0x%08h and %0d or 0x%08h and %0d", SEED_RATE, PLAIN_SET,
+                        OLD_LIVE_STEP, OLD_LIVE_SET)});
+      expect_register(what, "SWEEP_STATUS", SWEEP_STATUS, 32'h0, 32'h0000_0007);
+      expect_register(what, "SEED_INFO", SEED_INFO, 32'h0);
+    end
+    expect_boundary_crossed("abort against the automatic load", loaded, "not loaded",
+                            "loaded");
+  endtask
+
   // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
@@ -959,6 +1235,9 @@ module tb_hilsar_acq_extra;
       "replays_abort":         test_replays_abort();
       "bist_late_loss":        test_bist_late_loss();
       "out_reset":             test_out_reset();
+      "seed_load_last":        test_seed_load_last();
+      "seed_load_lost":        test_seed_load_lost();
+      "seed_auto_abort":       test_seed_auto_abort();
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
