@@ -37,8 +37,8 @@ module acq_regfile
   output logic [7:0]  lock_window,
   output logic [7:0]  lock_hysteresis,
   output logic        seed_load,
-  output logic [31:0] seed_step,
-  output logic [5:0]  seed_set,
+  output logic [31:0] load_step,
+  output logic [5:0]  load_set,
 
   // Live path status
   input  logic        live_lock,
@@ -194,6 +194,8 @@ module acq_regfile
   logic        seed_valid_q;
   logic [7:0]  seed_index_q;
   logic [31:0] seed_score_q;
+  logic [5:0]  seed_set;
+  logic [31:0] seed_step;
   logic        reg_ack_q;
   logic [63:0] reg_rdata_q;
 
@@ -822,10 +824,35 @@ module acq_regfile
   // ==========================================================================
 
   logic sweep_lost;
+  logic seed_take;
 
   assign sweep_lost = (sweep_state != SWEEP_IDLE) & ~domain_ready;
   assign seed_clear = sweep_lost
                     | (write_ok & (select == SEL_SWEEP_CMD) & sweep_abort_cmd);
+  assign seed_take  = (seed_check & seed_auto & seed_valid_q)
+                    | (write_ok & (select == SEL_SEED_CMD) & access_wdata[0]);
+
+  // Seed of a load
+  // The seed registers may clear in the cycle that takes a load, so the
+  // load keeps its own copy of the step and set from that cycle.
+  logic load_clk;
+
+  acq_clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (seed_take),
+    .scan_en   (scan_en),
+    .clk_gated (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_step <= '0;
+      load_set  <= '0;
+    end else begin
+      load_step <= seed_step;
+      load_set  <= seed_set;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -887,7 +914,7 @@ module acq_regfile
         seed_stale <= 1'b0;
       end
 
-      if (seed_check && seed_auto && seed_valid_q) begin
+      if (seed_take) begin
         seed_load <= 1'b1;
       end
 
@@ -903,10 +930,6 @@ module acq_regfile
           replays_hidden  <= 1'b1;
           sweep_state     <= SWEEP_CAPTURE;
         end
-      end
-
-      if (write_ok && select == SEL_SEED_CMD && access_wdata[0]) begin
-        seed_load <= 1'b1;
       end
 
       if (write_ok && select == SEL_BIST_CMD && access_wdata[0]) begin

@@ -116,8 +116,8 @@ module hilsar_acq
   logic [7:0]  lock_window;
   logic [7:0]  lock_hysteresis;
   logic        seed_load;
-  logic [31:0] seed_step;
-  logic [5:0]  seed_set;
+  logic [31:0] load_step;
+  logic [5:0]  load_set;
 
   // Live path status
   logic        live_lock;
@@ -229,8 +229,8 @@ module hilsar_acq
     .lock_window        (lock_window),
     .lock_hysteresis    (lock_hysteresis),
     .seed_load          (seed_load),
-    .seed_step          (seed_step),
-    .seed_set           (seed_set),
+    .load_step          (load_step),
+    .load_set           (load_set),
     .live_lock          (live_lock),
     .live_set           (live_set),
     .live_step          (live_step),
@@ -517,8 +517,8 @@ module hilsar_acq
     .set_write        (set_write),
     .set_wdata        (set_wdata),
     .seed_load        (seed_load),
-    .seed_step        (seed_step),
-    .seed_set         (seed_set),
+    .seed_step        (load_step),
+    .seed_set         (load_set),
     .live_step        (live_step),
     .live_set         (live_set),
     .seed_pending     (),
