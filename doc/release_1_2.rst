@@ -231,7 +231,8 @@ The other units' gates are enabled as follows.
    * - ``acq_regfile``
      - One gate for each configuration register on its APB write
        (``write_ok`` and its select), the seed copy while the domain is
-       ready, read data on ``reg_ack_in``, ``executing`` and
+       ready, the step and set of a seed load on ``seed_take``, read data
+       on ``reg_ack_in``, ``executing`` and
        ``mem_rdata_load``, and the capture and sweep counters on their loads
    * - ``acq_apb``
      - Read data on ``prdata_load``, the bus and request registers on their
