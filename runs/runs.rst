@@ -572,3 +572,43 @@ ones.
      - 0 (deck)
      - 53.5%
      - 45_rtl_faults.rst
+   * - 50
+     - ``hilsar_acq``, seed load mend, working build, timing only
+     - sign-off, partial
+     - +0.608
+     - 0
+     - +0.051
+     - 0
+     - n/a
+     - 53.7%
+     - 50_seed_load.rst
+   * - 51
+     - ``make release-1.1``, clone of f04604f, three configurations
+     - SIGNOFF PASS (each)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - n/a
+     - 50_seed_load.rst
+   * - 52
+     - ``acq_sweep``, clean clone of 13c1f8c, ``--record``
+     - SIGNOFF OPEN (mutants)
+     - +0.481
+     - 0
+     - +0.022
+     - 0
+     - 0 (deck)
+     - 55.0%
+     - 50_seed_load.rst
+   * - 53
+     - ``hilsar_acq``, the same clone, ``--record``
+     - SIGNOFF OPEN (levels)
+     - +0.608
+     - 0
+     - +0.051
+     - 0
+     - 0 (deck)
+     - 53.7%
+     - 50_seed_load.rst

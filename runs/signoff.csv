@@ -16,19 +16,19 @@ hilsar_acq,bench_live_latency_cycles,10
 hilsar_acq,bench_live_latency_rail_off_cycles,10
 hilsar_acq,bench_loop_latency_cycles,13
 hilsar_acq,bench_replay_cycles,8216
-hilsar_acq,cell_area_um2,420250
+hilsar_acq,cell_area_um2,424276
 hilsar_acq,core_area_um2,1.1266e+06
 hilsar_acq,die_area_um2,3.31919e+06
-hilsar_acq,excepted_endpoints,3288
+hilsar_acq,excepted_endpoints,3364
 hilsar_acq,exceptions,15
-hilsar_acq,hold_slack_ns,0.053257
+hilsar_acq,hold_slack_ns,0.050781
 hilsar_acq,max_delays_ns,67.142
 hilsar_acq,period_ns,7.142
-hilsar_acq,power_mw,33.0377
-hilsar_acq,setup_slack_ns,0.562506
-hilsar_acq,synth_cells,24031
-hilsar_acq,timed_endpoints,29342
-hilsar_acq,wire_length_um,1.51634e+06
+hilsar_acq,power_mw,33.409
+hilsar_acq,setup_slack_ns,0.607971
+hilsar_acq,synth_cells,23959
+hilsar_acq,timed_endpoints,29814
+hilsar_acq,wire_length_um,1.53629e+06
 hilsar_acq_eco1,bench_live_latency_cycles,10
 hilsar_acq_eco1,bench_live_latency_rail_off_cycles,10
 hilsar_acq_eco1,bench_loop_latency_cycles,13
