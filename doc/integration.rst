@@ -899,7 +899,11 @@ levels were synthesized, placed, clocked and routed again with designed
 reset, scan-enable and tie trees and a new repair policy
 (``doc/release_1_2.rst``, record ``runs/37_release_1_2.rst``). Software
 and the rail sequence of Section 6.3 are unchanged, and the testbenches of
-release 1.1 pass on the new RTL to the cycle.
+release 1.1 pass on the new RTL to the cycle. The top's RTL also mends
+eight cases in which it broke a rule of the interface or the
+specification (records ``runs/45_rtl_faults.rst`` and
+``runs/50_seed_load.rst``). The top's layout of runs 52 and 53 includes
+them.
 
 For the chip these things are unchanged: the top's outline, pins, pin
 positions and pin order (``lef/hilsar_acq.lef`` differs from release
@@ -918,22 +922,24 @@ intent and its clamps, the scan chains' ports and the BIST interface.
      - Change
    * - Timing views
      - Every arc of the top's Liberty is new. The top's clock insertion
-       delay at the slow corner is 3.07 ns at the mean register (flat, slow corner), and the partition's
-       registers are balanced against the top's within 0.02 ns of their mean (3.08 ns flat)
-       (Section 4).
+       delay at the slow corner is 3.06 ns at the mean register (flat), and the
+       partition's registers are balanced against the top's within 0.04 ns
+       of their mean (3.08 ns flat) (Section 4).
    * - Power
-     - 33.05 mW at the workload, of which 20.37 mW in the partition, against 52.67 mW. The drops of Section 5.2 fall with it.
+     - 33.41 mW at the workload, of which 20.37 mW in the partition, against
+       52.67 mW. The drops of Section 5.2 fall with it.
    * - Reset insertion
      - The core reset reaches its 1,184 pins through a tree of four buffer
        levels, and the partition's reset port its 973 pins through four,
        where release 1.1 had chains of up to 19 and 30 buffers. The flat
-       recovery slack at the slow corner is 4.81 ns for the core reset and 2.75 ns for the partition's reset port.
+       recovery slack at the slow corner is 4.86 ns for the core reset and
+       3.03 ns for the partition's reset port.
    * - Hold at the input ports
      - The registers behind ``in_*`` keep 0.1 ns of hold slack against
        the top's mean clock arrival, so that the sample inputs' budget of
        0 ns minimum input delay holds against the mean of both levels.
    * - Clock gates
-     - 62 gates in the top and 79 in the partition, each an
+     - 65 gates in the top and 79 in the partition, each an
        ``sg13g2_slgcp_1`` with its test enable on the scan enable. Scan
        shift clocks every flop.
 
@@ -941,9 +947,10 @@ intent and its clamps, the scan chains' ports and the BIST interface.
 ------------
 
 The figures of release 1.2 are listed below against release 1.1's. Those
-of release 1.2 come from run 40 (the partition, in a clean clone of commit
-3320dbb), from run 43 (the top, in the working build of commit e3dacc8),
-and from the project's own checks and the hand-off in that build.
+of release 1.2 come from runs 52 and 53, the whole sign-off of the
+partition and the top in a clean clone of commit 13c1f8c, and from the
+project's own checks and the hand-off in that clone. Release 1.1's
+hand-off was rebuilt for the comparison by ``make release-1.1`` (run 51).
 
 .. list-table::
    :header-rows: 1
@@ -954,31 +961,32 @@ and from the project's own checks and the hand-off in that build.
      - Release 1.2
    * - Setup slack of the top, every mode, slow corner
      - +0.261 ns
-     - +0.660 ns (run 43)
+     - +0.608 ns (run 53)
    * - Hold slack of the top, fast corner
      - +0.091 ns
-     - +0.047 ns (run 43)
+     - +0.051 ns (run 53)
    * - Flat setup and hold, both levels
      - +0.063 ns, +0.054 ns
-     - +0.382 ns, -0.012 ns on ``out_i`` at the fast corner
+     - +0.382 ns, -0.003 ns at the fast corner on a scan path inside the
+       partition, which the partition alone meets by +0.022 ns
    * - Flat recovery, core reset and partition's reset port
      - 0.82 ns, slowest reset
-     - 4.81 ns and 2.75 ns
+     - 4.86 ns and 3.03 ns
    * - Top's views against flat timing
      - worst -4.1 ps
      - every arc within 3 ps + 0.3% (``make test-views``)
    * - Hand-off SDC against the sign-off
      - within 1.1 ps
-     - within 1.6 ps
+     - within 0.5 ps
    * - Power at the workload, typical corner
      - 52.67 mW
-     - 33.05 mW, of which 20.37 mW in the partition
+     - 33.41 mW, of which 20.37 mW in the partition
    * - Both levels added at 1.25 times the power, VDD_AO, VDD_SW, VSS
      - 0.086%, 0.091%, 0.183%
-     - 0.053%, 0.081%, 0.146%
+     - 0.044%, 0.081%, 0.152%
    * - Scan chains 0 to 3 of the top
      - 907, 907, 901, 134 flops
-     - 905, 905, 905, 134 flops
+     - 920, 920, 918, 134 flops
 
 The hand-off of release 1.2 holds the 44 files of Section 2. Against
 release 1.1's manifest, ``upf/hilsar_acq_rtl.upf`` is equal and the other

@@ -120,9 +120,9 @@ expected are these.
 3.3 Gated Banks
 ---------------
 
-The RTL of release 1.2 gives 2,113 of the top's 2,849 flops a clock gate,
+The RTL of release 1.2 gives 2,199 of the top's 2,892 flops a clock gate,
 against 468 in release 1.1, and 3,530 of the partition's 3,806, against
-3,005. The top has 62 gates and the partition 79, counted by
+3,005. The top has 65 gates and the partition 79, counted by
 ``flow/census.tcl`` on the final layouts. The live path's banks and their
 enables are these.
 
