@@ -900,7 +900,7 @@ reset, scan-enable and tie trees and a new repair policy
 (``doc/release_1_2.rst``, record ``runs/37_release_1_2.rst``). Software
 and the rail sequence of Section 6.3 are unchanged, and the testbenches of
 release 1.1 pass on the new RTL to the cycle. The top's RTL also mends
-eight cases in which it broke a rule of the interface or the
+eight faults through which it broke a rule of the interface or the
 specification (records ``runs/45_rtl_faults.rst`` and
 ``runs/50_seed_load.rst``). The top's layout of runs 52 and 53 includes
 them.
